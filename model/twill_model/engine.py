@@ -102,7 +102,7 @@ def twiddle(re, im, stage, width):
     return new_re, new_im
 
 
-def transform(re, im, inverse=False, width=14):
+def transform(re, im, inverse=False, width=14, probes=None):
     """One engine pass: natural-order input by position, output by position (bin bitrev8(t))."""
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
@@ -116,6 +116,8 @@ def transform(re, im, inverse=False, width=14):
         re, im = butterfly(re, im, stage, width)
         if stage in (2, 4, 6):
             re, im = twiddle(re, im, stage, width)
+        if probes is not None:
+            probes.append((re, im))
     if inverse:
         im = neg(im, width)
     return re, im
