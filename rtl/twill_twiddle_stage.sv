@@ -1,0 +1,84 @@
+module twill_twiddle_stage #(
+    parameter int ENGINE_WIDTH = 14,
+    parameter int STAGE = 2
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic [7:0]              next_position,
+    input  logic                    in_valid,
+    input  logic [1:0]              in_pass,
+    input  logic [7:0]              in_position,
+    input  logic [ENGINE_WIDTH-1:0] in_re,
+    input  logic [ENGINE_WIDTH-1:0] in_im,
+    output logic                    out_valid,
+    output logic [1:0]              out_pass,
+    output logic [7:0]              out_position,
+    output logic [ENGINE_WIDTH-1:0] out_re,
+    output logic [ENGINE_WIDTH-1:0] out_im
+);
+
+    // after stage STAGE the exponent is 4^(STAGE/2 - 1) * t[LOW-1:0] * (t[LOW+1] + 2 t[LOW])
+    localparam int LOW = 8 - STAGE;
+    localparam int SCALE_SHIFT = STAGE - 2;
+
+    logic [7:0]  index;
+    logic [1:0]  factor;
+    logic [7:0]  index_product;
+    logic [7:0]  exponent;
+    logic [15:0] rom_cosine;
+    logic [15:0] rom_sine;
+    logic [15:0] cosine;
+    logic [15:0] sine;
+    logic        valid_1;
+    logic [1:0]  pass_1;
+    logic [7:0]  position_1;
+
+    // exponent of the sample entering the input register
+    assign index = 8'(next_position[LOW-1:0]);
+    assign factor = {next_position[LOW], next_position[LOW + 1]};
+    assign index_product = (factor[0] ? index : 8'd0) + (factor[1] ? {index[6:0], 1'b0} : 8'd0);
+    assign exponent = index_product << SCALE_SHIFT;
+
+    twill_twiddle_rom u_rom (
+        .exponent (exponent),
+        .cosine   (rom_cosine),
+        .sine     (rom_sine)
+    );
+
+    always_ff @(posedge clk) begin
+        cosine <= rom_cosine;
+        sine <= rom_sine;
+    end
+
+    twill_twiddle_multiplier #(
+        .ENGINE_WIDTH (ENGINE_WIDTH)
+    ) u_multiplier (
+        .clk    (clk),
+        .in_re  (in_re),
+        .in_im  (in_im),
+        .cosine (cosine),
+        .sine   (sine),
+        .out_re (out_re),
+        .out_im (out_im)
+    );
+
+    // sample tags follow the multiplier's two register stages
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+            pass_1 <= 2'd0;
+            position_1 <= 8'd0;
+            out_valid <= 1'b0;
+            out_pass <= 2'd0;
+            out_position <= 8'd0;
+        end else begin
+            valid_1 <= in_valid;
+            pass_1 <= in_pass;
+            position_1 <= in_position;
+            out_valid <= valid_1;
+            out_pass <= pass_1;
+            out_position <= position_1;
+        end
+    end
+
+endmodule
