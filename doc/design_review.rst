@@ -1,0 +1,235 @@
+Twill-FDE design review
+=======================
+
+The plan of Twill-FDE was reviewed against its requirements by working concrete cases through the schedule, the
+memories, the crossings, the floorplan and the clock plan. Each item below gives the failing case, its severity, the fix
+now in the *Twill-FDE specification* and the *Twill-FDE interface specification* or the reason for none, and the test or
+run that covers it. A test or run marked *planned* does not exist yet and covers nothing until it runs.
+
+The bench tests are those of the *Twill-FDE specification*, section *Verification*. The SRAM port assertions (one access
+per cycle on each single-port macro and on each port of a 2P macro) are active in every bench test.
+
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - Pass A of a window cannot run in the period that inverts it, because C(m) and B(m) leave no 256-cycle slot
+       early enough, so it runs a period ahead. A block's last output then follows its last symbol by 1,540 cycles
+       against the required 1,100.
+     - high
+     - None within one engine and the planned schedule. The requirement stays as stated and the figure stands as an
+       open item with this cause. S1 records the alternative examined since.
+     - ``+test=sustained``, lines ``latency_cycles`` and ``latency_spread_cycles`` (planned). Reference model schedule
+       report, ``model/twill_model/schedule.py`` (planned).
+   * - R2
+     - With L = 16, s = 17 and T = 12 the loop bound 2L + s + T of at most 63 holds, yet B(m) still holds the engine
+       input in the cycles where A(m + 2) starts.
+     - medium
+     - Second bound L + s of at most 31. The schedule fixes L = 16 and s = 8 (B starts at phase 377), which leaves
+       seven idle cycles before pass A.
+     - Reference model schedule report (planned). Bench check that at most one engine input is valid per cycle, in
+       every test (planned).
+   * - R3
+     - At the period boundary C(m + 1)'s first reads meet the update's last reads on port B of both tap macros, the
+       update's reads meet the apply's writes on ``u_eq_spectrum``, and B(m)'s last writes meet C(m + 1)'s reads on
+       ``u_dec_spectrum``, each for several cycles.
+     - high
+     - The operands of the last 16 update positions are prefetched into a 16-entry flop buffer in phases 300 to 600,
+       and X_m of those positions stays in a second 16-entry buffer for the apply. Every port's use by phase is
+       tabulated in the specification.
+     - SRAM port assertions in every test, ``+test=sustained`` (planned).
+   * - R4
+     - After a core reset C(0) reads X_(-1) and pass A reads the old half of window 0, neither ever written. The
+       unknown value spreads over every bin and into the taps, so no output after a reset can be checked.
+     - high
+     - The first-block flag forces X_(-1) and the old half of window 0 to zero and holds the first update. Taps are
+       written in period -1 (S3), and streams across a period boundary keep their own period's flags (P1).
+     - ``+test=random_start``, four-state reset simulation, netlist runs with random memory contents (all planned).
+   * - R5
+     - Pass A read block m + 2's last sample at phase 895, while a symbol sampled in that cycle is readable only from
+       897. A late or missing strobe gave a stale sample in every later block.
+     - high
+     - The start-up offset places the last slot's write one cycle before its read, and the slot closes three cycles
+       after its nominal cycle. Strobes take the nearest slot (S4), which replaces the plan's allowance of 14 cycles
+       of lateness.
+     - ``+test=strobe_jitter``, ``+test=strobe_faults`` (planned).
+   * - R6
+     - With a toggle handshake, a ring reset after one transfer (request and acknowledge both 1) clears the request,
+       the core sees a change and applies the ring's reset values. The outcome depends on the toggle parity.
+     - high
+     - Four-phase handshake, idle at reset, capture on the synchronized rising edge of the request. Bundle valid
+       flags (S6), bundle registers without reset (S5), and the ring registers reload from the core after a ring
+       reset.
+     - ``+test=ring_reset``, ``+test=core_reset``, ``+test=both_resets``, each at the minimum length and in each
+       cycle of a transfer (planned).
+   * - R7
+     - A tap reset written as 1 then 0, 0.4 us apart, straddles a block boundary about 6% of the time and is lost,
+       because configuration applies only at block boundaries.
+     - medium
+     - Tap reset is an event: the write sets a request that the core answers through status once the taps are
+       rewritten.
+     - ``+test=tap_reset`` (planned).
+   * - R8
+     - A node leaving reset after the first byte of a frame takes a later byte as a hop count and can write a wrong
+       register here or in the other equalizer.
+     - medium
+     - Frames are separated by an idle cycle, and after a ring reset the node acts on bytes only after it has sampled
+       an idle cycle.
+     - ``+test=ring_reset``, released in each byte of a frame (planned).
+   * - R9
+     - A 16-bit MSE read byte by byte while a new snapshot lands reads 0x01FF for a step from 0x00FF to 0x0100.
+     - medium
+     - Reading MSE_LOW copies the high byte into the MSE_HIGH holding register.
+     - ``+test=mse_read`` (planned).
+   * - R10
+     - The north row's three 2P strips fill 2,108.5 of about 2,150 um, the centre of the north edge lies over
+       ``u_delay128``, and no signal crosses a strip north to south.
+     - medium
+     - The delay lines abut, and a gap of about 40 um west of ``u_delay128`` carries the north pins, the clock trunk
+       and the ring's wiring.
+     - Floorplan run with its pin-side and gap check, global-route congestion map (planned).
+   * - R11
+     - The strips total 5,916 um against three rows of about 2,150 um. The south row overflows by 89 um, and the
+       north row with its gap has 1.5 um left before any edge spacing.
+     - medium
+     - The trial outline decides the arrangement. A strip may stand upright at the west end, and none may block the
+       middle or southern third of the east edge.
+     - Floorplan run at the trial outline, placement and global-route reports, placement check in CI of pin sides,
+       keep-outs and macro orientation (planned).
+   * - R12
+     - The error spectrum includes the discarded half of the window. On a 20 dB notch channel the taps settle 4.6 to
+       7.4 dB above the least-squares floor, whatever the step (an estimate from a numerical study).
+     - medium
+     - None within three passes, since no transform is free for the error, and the structure is the requirements'.
+       The reference model measures the floor and the specification states it.
+     - Reference model convergence runs on the test channels (planned). The settled MSE is to be measured there.
+   * - R13
+     - Feedback from the previous block acts only on outputs within the channel's post-cursor span of the block
+       start. On a one-symbol echo only output 0 gains, and the gain found was 0.0 dB.
+     - low
+     - None within the requirements, which fix the feedback on the previous block's decisions. The reference model
+       reports the feedback gain.
+     - Reference model runs with and without feedback on the test channels (planned).
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - S1
+     - A suggestion claims the latency limit can be met: engine stage delays in the order 128, 32, 8, 2, 1, 4, 16,
+       64 make each order conversion a swap of adjacent address bits (85 cycles), and passes C, A and B started at
+       0, 256 and 512 give 1,096 cycles. The delay order holds, since SDF accepts any stage order when the input
+       order is permuted to match. X_m then passes from B(m)'s output to C(m + 1)'s apply through one single-port
+       memory with about 150 cycles of overlap between its writes and reads, and the update's tap reads overlap
+       C(m + 1)'s on the taps' single read port for as long. No arrangement of the nine memories was found that
+       carries this.
+     - high
+     - Still open. The latency limit stays unmet with the planned schedule. The exact figure of the alternative and
+       its first double-booked cycle are in the model's schedule report.
+     - Reference model schedule report, ``model/twill_model/schedule.py`` (planned).
+   * - S2
+     - The ECO's output budget of 3.6 ns leaves 3.45 ns for the insertion delay to the output port registers, their
+       clock-to-output and the wire to the southern third. A base tree built to its 2.7 ns limit leaves 0.75 ns for
+       the last two, and the frozen tree cannot be changed in the ECO.
+     - high
+     - The base tree caps the slow-corner insertion delay to the output port registers at about 2.1 ns, and they are
+       timed at their ECO sites before the freeze. The rule is in the specification's clock section. Not built yet.
+     - Clock-tree run of the base revision and a timing run of the port registers at their ECO sites (planned).
+   * - S3
+     - After a core reset the taps hold the previous run's values, or none after power-up, and the first update is
+       held, so C(0) multiplies by taps that were never written.
+     - high
+     - Fixed. After every core reset period -1 runs the tap-initialisation stream over all 256 bins.
+     - ``+test=random_start``, ``+test=core_reset`` (planned).
+   * - S4
+     - With symbols counted by strobes, one lost strobe moves every later symbol of the block one slot early, and the
+       error carries into the next blocks' windows.
+     - high
+     - Fixed. Each strobe takes the nearest slot, and an empty slot is written as zero and sets ``symbol_missing``.
+     - ``+test=strobe_faults`` (planned).
+   * - S5
+     - A ring reset during a configuration transfer resets the ring's bundle register while the core captures it, so
+       the core takes a mix of old and reset fields.
+     - high
+     - Fixed. The bundle registers have no reset and load only while the request and the synchronized acknowledge
+       are both low.
+     - ``+test=ring_reset``, reset in each cycle of a transfer (planned).
+   * - S6
+     - After both resets each side is told to load its configuration from the other, so the ring reloads the core's
+       reset values or the core takes the ring's before either holds a real configuration.
+     - high
+     - Fixed. Each bundle carries a valid flag, both sides use the reset values while neither is valid, and a host
+       write wins over a reload.
+     - ``+test=both_resets`` (planned).
+
+
+Specification review
+--------------------
+
+These cases were found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - P1
+     - The initialisation stream of period -1 writes bins k = 31, 63, ..., 255 from engine positions 248 to 255,
+       which arrive in phases 0 to 7 of period 0. Taken with period 0's live flags they fall under the first-block
+       hold and stay unwritten, and C(0) reads them in phases 24 to 248. Likewise the apply of C(0) reads bins 0 to 6
+       in period -1, where the live flags give no pass C, no first block and the parity of bank 1, which is not yet
+       written. A step or freeze change at a period boundary would also reach the last eight bins of the previous
+       block's update.
+     - high
+     - Fixed. Each stream latches its own period's enables, flags, parity and configuration when it starts.
+     - ``+test=random_start``, ``+test=config_change``, ``+test=sustained`` (planned).
+   * - P2
+     - The ring clears an event request when a status bundle shows done = 1, and the core clears done only after it
+       sees the request low. A host that writes tap_reset again within about 1 us after CONTROL[1] reads 0 (three
+       handshake rounds) sets a request that either keeps the core from ever seeing it low or meets a status bundle
+       still showing done = 1. The ring clears it and no taps are rewritten. clear_status fails the same way.
+     - medium
+     - Fixed. The ring passes a request to the core only while the latest status shows done = 0 and clears it only on
+       done = 1 after passing it.
+     - ``+test=tap_reset``, request repeated right after completion (planned).
+   * - P3
+     - The core runs with ORDER = 4 and STEP_FF = 2. After a ring reset alone the host writes STEP_FF = 3 in the
+       first frame the node accepts, before the first status bundle has arrived. The write sets
+       ``ring_config_valid``, so no reload follows, and the next bundle gives the core q = 5 and the reset values of
+       the other fields.
+     - medium
+     - The interface specification forbids configuration writes in the reload window, 16 ``ring_clk`` cycles after
+       the release, and states the outcome of one. A hardware fix would reload every field not written since the
+       reset.
+     - ``+test=ring_reset``, writes inside and after the reload window (planned).
+   * - P4
+     - The status bundle carries the core's active configuration. A write that the core has taken as pending in phase
+       100 of a period, followed by a ring reset alone in phase 500 of the same period, reloads the older active
+       values, and the ring sends them back over the write.
+     - low
+     - None yet. Carrying the pending configuration in the status bundle removes it. A host that resets the ring
+       writes its configuration again.
+     - ``+test=ring_reset`` (planned).

@@ -1,0 +1,721 @@
+Twill-FDE specification
+=======================
+
+Twill-FDE is the frequency-domain decision-feedback equalizer of one polarization of a single-carrier microwave backhaul
+modem. It is a flat hard macro, ``twill_fde``, in IHP SG13G2, and the modem instantiates it twice. The core clock
+``clk`` runs at 137.5 MHz (7.27 ns). One received symbol arrives every seven cycles, and the equalizer works by
+overlap-save on windows of 256 symbols, half new and half kept from the previous block. A block of 128 symbols takes 896
+cycles. In that time one 256-point radix-2² transform engine makes three passes, and nine SRAM macros hold the receive
+window, the engine's two long delay lines, the taps and the spectra. The equalized soft symbols and their hard decisions
+leave as 128 consecutive outputs per block towards the LDPC demapper. A byte-wide register ring on its own clock
+``ring_clk`` carries the configuration and the status.
+
+The engine's word width is the parameter ``ENGINE_WIDTH``, written W where it sets a width below, 14 by default and
+legal from 13 to 16. It moves area and precision but no cycle of the schedule.
+
+What is seen at the ports and in the registers is specified in the *Twill-FDE interface specification*. This document
+gives the arithmetic, the schedule, the resets, the clocking, the floorplan, the power grid and the test structure.
+
+
+Equalizer
+---------
+
+Block m is the symbols of slots 128m to 128m + 127. Window m is blocks m - 1 and m, 256 symbols, and the outputs of
+block m are the last 128 samples (the valid half) of the inverse transform of its equalized window. With k the bin (0 to
+255):
+
+* R_m is the spectrum of window m.
+* X_m is the spectrum of a window of 128 zeros followed by the 128 decisions of block m.
+* Z_m = W_k R_m + B_k X_(m-1) is the equalized spectrum, with W_k the feedforward and B_k the feedback taps.
+* E = X_m + (-1)^k X_(m-1) - Z_m is the error spectrum. The factor (-1)^k shifts X_(m-1) by half a window, so the
+  first two terms are the spectrum of the decisions aligned with Z_m's window.
+* The taps follow block LMS: W_k += mu_f conj(R_m) E and B_k += mu_b conj(X_(m-1)) E, once per block, unless frozen.
+
+The engine makes three passes per block period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Pass
+     - Direction
+     - Content
+   * - A
+     - forward
+     - window m + 2, two periods ahead of the block's inverse pass
+   * - B
+     - forward
+     - 128 zeros followed by the decisions of block m, giving X_m
+   * - C
+     - inverse
+     - Z_m, giving the time-domain window of block m, of which the valid half is sliced
+
+Two properties follow from this structure, and the reference model reports both on its test channels. The error spectrum
+includes the discarded half of the window, so the taps settle away from the least-squares point. A numerical study on a
+20 dB notch channel put the floor 4.6 to 7.4 dB above that of an error taken on the valid half alone (an estimate). The
+feedback from the previous block reaches only the outputs within the channel's post-cursor span of the block start, so
+its gain is small on short channels. The settled MSE and the feedback gain on each test channel are to be measured by
+the reference model's convergence runs, which also fix the step-size defaults of the registers.
+
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``twill_sequencer``
+     - counts the 896 phases of a period, starts the periods after the first symbol and gives every unit the pass
+       enables and the period flags
+   * - ``twill_input_stage``
+     - registers the symbol pins, assigns strobes to slots, writes the receive window and streams it to pass A
+   * - ``twill_engine``
+     - radix-2² single-path delay feedback (SDF) transform, natural order in, bit-reversed order out, forward
+       and inverse
+   * - ``twill_tap_unit``
+     - tap apply (Z = W R + B X), tap update and initialisation, and the spectrum memories
+   * - ``twill_output_stage`` and ``twill_slicer``
+     - slices the valid half of pass C, reorders it to symbol order, drives the output bus, feeds the decisions to pass
+       B and accumulates the MSE
+   * - ``twill_ring``
+     - ring node, registers and both crossings between ``ring_clk`` and ``clk``
+   * - wrappers
+     - ``twill_sram_2p_256x32``, ``twill_sram_1p_256x32``, ``twill_sram_1p_256x64``, ``twill_clock_gate``,
+       ``twill_synchronizer`` and ``twill_reset_sync``, one per kit cell or macro kind
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Instance
+     - Macro
+     - Content
+   * - ``u_rx_window``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - receive window, one slot per word at address slot mod 256
+   * - ``u_delay128``, ``u_delay64``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - delay lines of engine stages 1 and 2
+   * - ``u_ff_taps``, ``u_fb_taps``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - W_k and B_k at address k
+   * - ``u_rx_spectrum0``, ``u_rx_spectrum1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R_m at address k, in bank m mod 2
+   * - ``u_eq_spectrum``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - {Z_m, X_(m-1)} at address k
+   * - ``u_dec_spectrum``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - X_m at address k in bits [31:0], and between those uses the reorder buffer of the output stage
+
+Every macro sits behind its wrapper. A wrapper drives MEN with the enable, WEN with enable and write, REN with enable
+and not write, ties ``A_DLY`` and ``B_DLY`` high and the BIST pins low, and passes the bit mask through (a mask bit of 1
+writes the bit). On a 2P macro port A writes and port B reads. Every macro input comes from a flop, and every read data
+output goes straight into a flop placed at the macro's pin edge. The address of a read is valid in cycle x, the macro
+samples it at the end of cycle x, and the registered data is valid in cycle x + 2. A write in cycle x is seen by a read
+addressed in cycle x + 1. A single-port macro takes one access per cycle and a 2P macro one per port per cycle, and
+every unit asserts this on each port it drives.
+
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+A complex sample in the engine is a signed W-bit real and imaginary part. A memory word holds a complex value as {re,
+im}, each field 16 bits sign-extended, so word[31:16] is re and word[15:0] is im. An input symbol (12 bits per axis)
+enters the engine sign-extended to W bits with the same LSB. The taps are complex with 16-bit parts, 1.0 = 8192 (Q2.13).
+The twiddles are round(16384 cos(2 pi e/256)) and round(16384 sin(2 pi e/256)), and the engine multiplies by W_256^e =
+cos(2 pi e/256) - j sin(2 pi e/256).
+
+sat_N(x) clamps x to [-2^(N-1), 2^(N-1) - 1]. rnd(x, s) = (x + 2^(s-1)) >>> s, an arithmetic shift that rounds half up,
+for s of at least 1. Negation in a conjugate or in a multiplication by -j saturates: neg(x) = sat_W(-x).
+
+Transform engine
+~~~~~~~~~~~~~~~~
+
+The engine is a 256-point decimation-in-frequency SDF pipeline of eight stages whose delays halve from 128 in stage 1 to
+1 in stage 8. Stages 1 and 2 keep their delay lines in ``u_delay128`` and ``u_delay64``, the others in flops. Each
+sample carries its position t within its pass (0 to 255), its pass and a valid bit through the pipeline.
+
+1. An inverse pass conjugates its input: (re, im) becomes (re, neg(im)).
+2. Stage s combines the earlier partner a (bit 8 - s of t is 0) with the later partner b (that bit is 1) into the sum
+   a + b, which keeps the earlier position, and the difference a - b, which takes the later one. Both are exact at
+   W + 1 bits. Odd stages saturate each result with sat_W, even stages round it with rnd(x, 1), which always fits W
+   bits.
+3. Before each even stage, a sample is multiplied by -j, (re, im) becoming (im, neg(re)), when bits 9 - s' and 8 - s'
+   of its position are both 1, s' being the odd stage just done (after stage 1, t[7] and t[6]).
+4. After stages 2, 4 and 6 every sample is multiplied by the twiddle W_256^e with e = t[5:0] (t[7] + 2 t[6]),
+   e = 4 t[3:0] (t[5] + 2 t[4]) and e = 16 t[1:0] (t[3] + 2 t[2]) respectively, all mod 256. With c and s the twiddle
+   integers, re' = sat_W(rnd(re c + im s, 14)) and im' = sat_W(rnd(im c - re s, 14)). For e = 0 the sample passes
+   unchanged.
+5. The output at position t is bin bitrev8(t). An inverse pass conjugates its output.
+
+A forward pass computes the DFT divided by 16 and an inverse pass the inverse DFT multiplied by 16, so both are unitary
+and an inverse of a forward pass returns its input up to rounding. Passes C are inverse, passes B and A forward.
+
+The engine runs in every cycle. It has three inputs (apply, decision and window), of which at most one is valid in a
+cycle, and it starts a pass at the first valid sample after an invalid cycle or after 256 valid samples. A sample
+presented in cycle c leaves the engine from a flop in cycle c + 255 + L, for every position, with the engine latency L =
+16 cycles including its SRAM reads. The requirements allow up to 24.
+
+Tap apply
+~~~~~~~~~
+
+For each bin k of pass C(p), in natural order, Z = W_k R_p + B_k X_(p-1) is formed exactly, and each part goes to the
+engine as sat_W(rnd(part, 13)). X_(p-1) is zero for the first block after a core reset.
+
+Tap update
+~~~~~~~~~~
+
+The update of block p runs as B(p) leaves the engine, bin k = bitrev8(position):
+
+* E = sat_W(X_p + (-1)^k X_(p-1) - Z_p), with the sum formed exactly first.
+* new W_k = sat_16(W_k + rnd(conj(R_p) E, S_f)) with S_f = 8 + step_ff.
+* new B_k = sat_16(B_k + rnd(conj(X_(p-1)) E, S_b)) with S_b = 8 + step_fb.
+
+The complex products are exact and each part is rounded on its own. The stream writes nothing when the taps are frozen
+or for block 0, whose X_(p-1) is forced to zero (first-block hold). The stream writes the initial taps instead of the
+update in period -1 and whenever a tap reset is taken. These are B_k = 0 and W_k = (round(8192 cos theta), -round(8192
+sin theta)) with theta = 2 pi k d / 256, d being the cursor delay, which places the main cursor at output d. The
+initialisation reads nothing and has priority over freeze and the first-block hold.
+
+Slicer and MSE
+~~~~~~~~~~~~~~
+
+Per axis, with v the engine's output component and q the order (points per axis 2^q, q from 1 to 5):
+
+* soft = sat_12(v)
+* i = clamp(floor((soft + 2048) / 2^(12-q)), 0, 2^q - 1)
+* d = (2i + 1 - 2^q) 2^(11-q)
+
+The outputs are the index i (``out_dec``) and soft (``out_soft``). The decision value d, sign-extended to W bits, is
+what pass B transforms. The MSE of a block is the exact sum over its 128 outputs of (soft_i - d_i)^2 + (soft_q - d_q)^2,
+and the snapshot is min(sum >> 7, 65535).
+
+
+Block schedule
+--------------
+
+Periods
+~~~~~~~
+
+The sequencer counts phases 0 to 895 in each period. After a core reset it is idle until the first symbol strobe is in
+the pin register, in cycle t0, which is slot 0. Period p then starts in cycle S0 + 896p with S0 = t0 + 1794. Periods -2
+and -1 run before period 0 and start at t0 + 2 and t0 + 898. Pass A runs from period -2 on, so that windows 0 and 1 are
+transformed before block 0's inverse pass. Passes C and B run from period 0 on, and period -1 carries the tap
+initialisation. Once started the sequencer never stops or waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 32 30
+
+   * - Pass in period p
+     - Engine input phases
+     - Engine output phases
+     - Source
+   * - C(p)
+     - 0 to 255
+     - 271 to 526
+     - tap apply
+   * - B(p)
+     - 377 to 632
+     - 648 to 903, of which 896 to 903 are phases 0 to 7 of period p + 1
+     - output stage (positions 0 to 127 are zeros)
+   * - A(p + 2)
+     - 640 to 895
+     - 15 to 270 of period p + 1
+     - receive window
+
+The sequencer gives every unit, from flops, ``running``, the phase, a pulse at phase 0 and the flags of the current
+period: the enables of passes C, B and A, ``first_block`` (p = 0), ``window_first`` (this period's pass A reads window
+0, whose old half is forced to zero), ``init_taps`` (p = -1) and the parity p mod 2, which is 0 for p = -2.
+
+Receive window
+~~~~~~~~~~~~~~
+
+Strobes are assigned to slots as the interface specification, section *Symbol input*, gives. Slot i closes in cycle t0 +
+7i + 4, and exactly one word is then written through port A of ``u_rx_window`` at address i mod 256: the slot's symbol,
+or zero.
+
+Pass A(p + 2) reads window index n = t, slot 128(p + 1) + t, in period p. The read of position t is addressed through
+port B in phase 637 + t and presented to the engine in phase 640 + t. For window 0 the old half (n < 128) is zero. The
+last slot of block m is written in cycle t0 + 896m + 893 and read from t0 + 896m + 894.
+
+Tap apply and update
+~~~~~~~~~~~~~~~~~~~~
+
+The apply of C(p) reads R_p, X_(p-1), W_k and B_k for bin k in phase k - 7 and presents the result on the engine's apply
+input in phase k, so it starts in phase 889 of period p - 1. It writes {Z_p, X_(p-1)} to ``u_eq_spectrum`` at address k
+once Z is formed, within phases 0 to about 262.
+
+The update of block p takes the engine output of B(p) at position pos in phase 648 + pos and writes both tap macros
+through port A by phase 654 + pos, so the stream ends in phase 13 of period p + 1. For positions 0 to 239 its operands
+are read about three cycles before the engine output. Positions 240 to 255, the bins with k[3:0] = 1111, are handled
+apart because the apply of C(p + 1) holds the tap read ports and ``u_eq_spectrum`` from phase 889:
+
+* Their operands (W_k, B_k, Z_p, X_(p-1) and R_p) are prefetched into a 16-entry flop buffer between phases 300 and 600.
+* Their X_p is not written to ``u_dec_spectrum`` but kept in a second 16-entry flop buffer, from which the apply
+  of C(p + 1) takes it.
+
+X_p of positions 0 to 239 is written to ``u_dec_spectrum`` in phases 649 to 888. R_m from pass A(m) is written to bank m
+mod 2 at address bitrev8(position). In period -1 there is no pass B, and the initialisation stream runs on the phases
+alone.
+
+Output stage
+~~~~~~~~~~~~
+
+During C(p) output the sample at position pos is time index j = bitrev8(pos). Only the valid half (j from 128, the odd
+positions) is kept: sample j is written in the next cycle to reorder word (j - 128) >> 1, half j & 1 (half 0 being bits
+[31:0]). The pair (j, j + 1), j even, is read in phase 372 + j, and samples j and j + 1 are sliced and presented on the
+engine's decision input in phases 377 + j and 378 + j. Positions 0 to 127 of B(p) carry zeros with the valid bit set.
+Symbol j of block p leaves the output stage's last register in phase 379 + j and the port register in phase 380 + j.
+
+Memory use by phase
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Memory and port
+     - User
+     - Phases of period p
+   * - ``u_rx_window`` A
+     - slot writes
+     - every seventh cycle
+   * - ``u_rx_window`` B
+     - pass A reads
+     - 637 to 892
+   * - ``u_ff_taps``, ``u_fb_taps`` A
+     - update or initialisation writes of block p
+     - by 654 to 909
+   * - ``u_ff_taps``, ``u_fb_taps`` B
+     - apply of C(p), prefetch, update reads
+     - 889 of p - 1 to 248, within 300 to 600, about 645 to 884
+   * - ``u_rx_spectrum`` bank p mod 2
+     - apply of C(p), prefetch, update reads
+     - as the tap read ports
+   * - ``u_rx_spectrum`` bank (p + 1) mod 2
+     - writes of R_(p+1) from A(p + 1)
+     - 15 to 270 plus the write pipeline
+   * - ``u_eq_spectrum``
+     - apply writes, prefetch, update reads
+     - 0 to about 262, within 300 to 600, about 645 to 884
+   * - ``u_dec_spectrum``
+     - apply reads of X_(p-1), reorder writes, reorder reads, X_p writes
+     - 889 of p - 1 to 248, odd phases 273 to 527, even phases 500 to 626, 649 to 888
+
+Streams across a period boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two streams cross a period boundary: the apply of C(p) begins in phase 889 of period p - 1, and the update of block p
+ends in phase 13 of period p + 1. Each takes its enables, flags, bank parity and configuration from the period it
+belongs to, never from the live period flags. The apply of C(0) therefore runs and forces X_(-1) to zero from phase 889
+of period -1, where the live flags still say that no pass C runs. The initialisation of period -1 writes all 256 bins,
+including the eight (k = 31, 63, ..., 255) whose positions 248 to 255 leave the engine after period 0 has begun, where
+the live flags already call for the first-block hold. Both units latch these values when their stream starts.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+The core keeps a pending configuration, taken from the ring, and an active one. At phase 0 of each period the active
+configuration (freeze, order, step_ff, step_fb and cursor) is loaded from the pending one, and the tap-reset request is
+sampled. The configuration of period p applies to all of block p: its slicing, outputs and MSE, its tap update through
+phase 13 of period p + 1, and a tap initialisation run in that period. A sampled tap-reset request turns that period's
+stream into the initialisation stream, from period -1 on. While the sequencer is not running, the active configuration
+follows the pending one at once, so a configuration written before the first symbol applies to period -1 and block 0.
+
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - block period
+     - 896 cycles
+     - 128 symbols of 7 cycles, and three passes of 256 with their gaps fit in it
+   * - engine latency L
+     - 16 cycles
+     - requirement at most 24
+   * - start of B(p), b
+     - phase 377
+     - slicer and reorder latency s = 8 after the conversion to symbol order, b = 353 + L + s
+   * - B(p) end to A(p + 2) start, engine input
+     - 7 idle cycles
+     - phases 633 to 639, which is 31 - (L + s), so passes B and A never share the input
+   * - engine output, A(p + 2) end to C(p + 1) start
+     - 0 idle cycles
+     - 1166 + 1 = 896 + 271
+   * - tap loop, last update write to first apply read of a bin
+     - 10 cycles
+     - worst bin k = 15: written by 648 + 240 + 6 = 894, read in 896 + 15 - 7 = 904
+   * - reorder, last write to read of a pair
+     - 0 spare cycles
+     - worst j = 143 (position 241): written in 513, read in 514
+   * - receive window, last write to read
+     - 0 spare cycles
+     - written in t0 + 896m + 893, read from t0 + 896m + 894
+   * - receive window, last read to overwrite
+     - 261 cycles
+     - worst slot at window index 128
+   * - X_p flop buffer, engine output to apply read
+     - 16 cycles
+     - worst bin k = 15: out in 888, read in 904
+   * - X_p in ``u_dec_spectrum``, write to apply read
+     - 23 cycles
+     - worst over bins with position below 240
+   * - boundary buffers
+     - 16 (64 + 6W) + 16 (2W) flops, 2,816 at W = 14
+     - operands of the prefetch plus X_p of the last 16 positions, about 0.18 mm² as scan flops (an
+       estimate)
+   * - latency, last symbol to last output
+     - 1,540 cycles
+     - from t0 + 896m + 889 to S0 + 896m + 635, against the requirement of 1,100
+   * - latency spread
+     - 0 cycles
+     - fixed phases for every block with nominal strobes
+
+The reorder buffer and the receive window run without a spare cycle, so a register added on either path moves the whole
+schedule. The latency misses its requirement by 440 cycles. Pass A cannot run in the period that inverts its window,
+because C(m) and B(m) leave no 256-cycle slot early enough, so each window is transformed a period ahead. The figure
+stands as an open item until a schedule meets it (see the *Twill-FDE design review*, items R1 and S1).
+
+The cell count, the cell area and the outline are to be measured by the trial synthesis at W = 14. The requirements
+estimate about 31,000 cells, and the limits allow 62,000.
+
+
+Resets
+------
+
+``rst_n`` resets the core (every unit on ``clk``) and ``ring_rst_n`` the ring node, the registers and the ring side of
+both crossings. Each is asserted asynchronously and released through a two-flop ``twill_reset_sync`` on its own clock.
+Control flops have an asynchronous clear and datapath flops have none. No pipeline holds a valid bit outside the control
+flops, so the asynchronous assertion clears every transfer in flight at once, and nothing needs clock cycles during the
+reset. The specified minimum is three cycles of the domain's own clock for each reset (21.8 ns for ``rst_n`` and 120 ns
+for ``ring_rst_n``), which is far above the cells' minimum reset pulse and is the length at which the testbench checks
+the resets.
+
+A core reset alone stops the sequencer and clears the core's side of both crossings, its pending and active
+configuration and ``core_config_valid``, the sticky flags, the tap-reset and clear-status done flags and the MSE
+snapshot. The memories keep their contents, but none is read before it is written again: the first-block flag forces
+X_(-1) and the old half of window 0 to zero and holds the first update, and period -1 writes every tap. Until a
+configuration bundle arrives the core uses the registers' reset values. When the ring holds a valid configuration it
+reaches the core within the crossing delay given in the interface specification, section *Configuration and status
+crossing*, long before period -1 begins, so the tap initialisation and block 0 use it. The ring keeps forwarding frames,
+its registers keep their values, and a pending tap reset is answered by the initialisation of period -1.
+
+A ring reset alone returns the registers to their reset values, clears ``ring_config_valid``, any pending event and the
+MSE holding register, and clears the ring's side of both crossings. The core keeps running with its configuration,
+because it takes configuration bundles only while they carry ``ring_config_valid`` = 1. When ``core_config_valid`` is
+set, the first status bundle after the release reloads the ring registers from the core's active configuration, so a
+read returns what is in force. Both resets together leave both sides at the reset values until the host writes.
+
+The bundle registers of both crossings have no reset and load only while their request and the synchronized acknowledge
+are both low, so a reset on one side never changes a bundle that the other side is capturing. Each reset clears only its
+own side's request, acknowledge and synchronizer flops, and the other side completes or abandons the transfer by the
+four-phase rules.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode
+     - Period
+     - Domain
+   * - ``clk``
+     - func
+     - 7.27 ns
+     - the core, all nine macros and the core side of the crossings
+   * - ``ring_clk``
+     - func
+     - 40 ns
+     - ring node, registers and the ring side of the crossings, asynchronous to ``clk``
+   * - both
+     - shift
+     - 40 ns
+     - scan shift
+
+Clock uncertainty is 220 ps for setup and 50 ps for hold in both modes. Timing is signed off at the slow corner (1.08 V,
+125 C) with 5% OCV, and hold also at the fast corner.
+
+``clk`` enters at the north pin gap and a trunk feeds the engine band and the tap band. Its insertion delay is at most
+2.7 ns and its skew at most 0.6 ns over every sink, macro clock pins included. Leaf clusters hold at most eight sinks.
+The macro clocks may arrive up to 0.3 ns early to give the macro inputs their hold time (0.85 to 1.03 ns at the slow
+corner), the remainder being closed by one or two delay cells per input. The read path keeps about 1.1 ns of slack at
+the slow corner with the capture flop at the macro pins (an estimate from the kit's slow liberty).
+
+The output port registers sit on a leaf of their own, and the base tree caps the slow-corner insertion delay to them at
+about 2.1 ns. The ECO's output budget of 3.6 ns leaves 7.27 - 3.6 - 0.22 = 3.45 ns for the insertion delay, the
+clock-to-output of the port register and the wire to the southern third of the east edge, and the frozen tree cannot be
+changed afterwards. The port registers are timed at their ECO sites before the tree is frozen.
+
+``ring_clk`` drives a small tree for the ring, which sits in the engine band below the pin gap.
+
+Each of the engine, the tap unit, the output stage and the ring registers has one ``twill_clock_gate``, the kit's
+``sg13g2_slgcp_1`` with its test enable tied to ``test_mode``. The engine's gate is open while the sequencer runs, the
+output stage's in phases 260 to 645, the tap unit's while the sequencer runs, and the ring registers' on any accepted
+byte or crossing activity.
+
+Configuration crosses from ``ring_clk`` to ``clk``, and status back, each as one bundle with a four-phase request and
+acknowledge through ``twill_synchronizer``. No other signal crosses. Every crossing path is limited with ``set_max_delay
+-ignore_clock_latency`` to 7.27 ns, the shorter period, and its hold check is removed with ``set_false_path -hold``. The
+bundle is stable from its load until the acknowledge returns, at least two receiving cycles after the request arrives,
+so one ``clk`` period keeps it settled before it is captured. No clock groups are declared.
+
+
+Ports, budgets, drivers and loads
+---------------------------------
+
+Every input other than the clocks, resets, ``scan_en``, ``test_mode`` and ``scan_in`` enters a flop with no logic
+between pin and flop, and every output leaves a flop with no logic before the pin. The ``out_*`` port registers take the
+output stage's last register flop to flop, so that the ECO moves only them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Clock
+     - Base budget
+     - ECO budget
+     - Driver or load (assumed)
+   * - ``sym_valid``, ``sym_i``, ``sym_q``
+     - ``clk``
+     - input 3.3 ns
+     - input 4.0 ns
+     - driven by ``sg13g2_buf_4``
+   * - ``out_*``
+     - ``clk``
+     - output 2.9 ns
+     - output 3.6 ns
+     - 20 fF
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 16 ns (40%)
+     - as base
+     - driven by ``sg13g2_buf_4``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 16 ns (40%)
+     - as base
+     - 20 fF
+   * - ``scan_in``, ``scan_out``
+     - both, shift only
+     - 16 ns (40%)
+     - as base
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``clk``, ``ring_clk``
+     -
+     - ideal at the pin
+     - as base
+     - driven by the top's clock tree
+   * - ``rst_n``, ``ring_rst_n``
+     -
+     - asynchronous
+     - as base
+     - driven by ``sg13g2_buf_4``
+   * - ``scan_en``, ``test_mode``
+     -
+     - constant per mode
+     - as base
+     - driven by ``sg13g2_buf_4``
+
+Minimum input and output delays are 0 ns. The limits give no budget for the scan ports, and this specification gives
+them the ring's 40% of the shift period. The drivers and loads are this block's assumptions until the top gives its own.
+The reset pins reach only the clear pins of their synchronizers in ``func`` mode, so their timing from the pin is cut
+with a written reason (asynchronous assertion, release re-timed by the synchronizer). ``scan_en`` and ``test_mode`` are
+set by case analysis in each mode.
+
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as long west to east as it is tall, at a starting utilization of 53%, fixed at
+RTL freeze from the trial synthesis. With the first area estimate of about 0.45 mm² of cells and 0.77 mm² of macros it
+is about 2,150 by 1,070 um (an estimate). The boundary buffers above add about 0.12 mm² to that cell estimate.
+
+The macros are horizontal strips with their pins on one long edge, and they block Metal1 to Metal4. Metal5 runs east to
+west, so a signal crosses a strip only in that direction, and nothing crosses a strip north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Total width (um)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 5
+     - 3,514.2
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 2
+     - 833.3
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 2
+     - 1,569.0
+
+The strips total 5,916.4 um against three rows of about 2,150 um and cover 0.767 mm². The first floorplan places three
+rows, pins facing the logic:
+
+* The north row holds ``u_rx_window``, ``u_delay128`` and ``u_delay64``, pins facing south over the engine band.
+  ``u_delay128`` and ``u_delay64`` abut, and a gap of about 40 um between ``u_rx_window`` and ``u_delay128`` carries
+  the north pins, the clock trunk and the ring's wiring into the band. The three strips and the gap take 2,148.5 um.
+* The middle row holds ``u_eq_spectrum`` and ``u_dec_spectrum``, pins facing south. It stops short of both ends, which
+  leaves a west column for the input stage and an east column for the slicer, the output stage and the output pins.
+* The south row holds ``u_ff_taps``, ``u_fb_taps`` and both receive-spectrum banks, pins facing north, 2,238.9 um in
+  all. The tap unit occupies the band between the middle and south rows.
+
+At the estimated outline the north row has 1.5 um to spare before any edge spacing and the south row overflows by 89 um.
+The trial outline decides the arrangement. Where a row does not fit, a strip is turned upright at the west end with its
+pins facing east, where Metal5 still carries the symbol bus over it. No strip blocks the middle or southern third of the
+east edge, which the output bus needs in the two revisions. Channels where pins face pins are at least 40 um wide.
+Engine-to-tap traffic crosses the middle row through its gaps and ends, and the congestion is expected there and on the
+engine's output-to-input path. Macro placement, channels and blockages are scripts that find objects by query, and they
+are judged at placement and global route before any detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edge
+     - Pins, in order
+   * - west, middle
+     - ``sym_valid``, ``sym_i[11:0]``, ``sym_q[11:0]``, north to south, MSB first
+   * - east, middle third (base)
+     - ``out_valid``, ``out_dec_i[4:0]``, ``out_dec_q[4:0]``, ``out_soft_i[11:0]``, ``out_soft_q[11:0]``, north to
+       south, MSB first
+   * - east, southern third (ECO)
+     - the same bus in the same order
+   * - north, in the pin gap
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``, west to east
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The output stage's last register is placed near the east edge at the boundary of the middle and southern thirds,
+followed by the port registers with no logic between them. The ECO then moves only the port registers and buffers their
+nets. It adds, resizes or moves at most 3% of the instances, a count to be measured by the ECO run.
+
+
+Power
+-----
+
+The grid has Metal1 follow-pin rails, Metal5 straps east to west, TopMetal1 straps north to south, and Metal5 straps
+over each macro's Metal4 supply pins. Each macro's ``VDD!`` and ``VDDARRAY!`` pins connect to the block's VDD and its
+``VSS!`` to VSS. The block's supply pins are on TopMetal1, and TopMetal2 belongs to the top.
+
+The drop analysis assumes that the top runs TopMetal2 straps east to west over the block, one VDD and one VSS strap
+every 200 um, and feeds the block at every crossing of such a strap with a TopMetal1 strap of the same net. The top must
+feed at least this densely. The block's share of the drop limit is 3% of the supply per rail, measured from these feed
+points. The top's drop to them is the top's own share.
+
+
+Test
+----
+
+Every flop is a mux-D scan flop on one of eight chains, stitched by placement. Chains 0 to 6 run on ``clk`` and chain 7
+on ``ring_clk``. No chain ends on a synchronizer's first stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 40 ns, and in ``func`` both are 0. ``test_mode`` bypasses the reset synchronizers and opens every
+clock gate. The RTL ties ``scan_out`` to zero and the flow stitches the chains.
+
+
+Verification
+------------
+
+The reference model gives, for each test case, the expected outputs and MSE snapshots, and a schedule report of the
+planned schedule and of the alternatives examined. The self-checking testbench is written from this specification and
+the interface specification and drives the pins only. The SRAM port assertions are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - Content and checks
+   * - ``+test=sustained``
+     - nominal strobes for many blocks, every output and MSE compared, throughput and latency figures printed, and the
+       activity for power written
+   * - ``+test=strobe_jitter``
+     - strobes anywhere in their seven-cycle windows, outputs unchanged
+   * - ``+test=strobe_faults``
+     - missing and doubled strobes, zero samples and flags, later blocks unaffected
+   * - ``+test=random_start``
+     - random flop and memory contents before the first reset, outputs as from a clean start
+   * - ``+test=core_reset``
+     - core reset alone at its minimum length, in mid-traffic and in each cycle of a crossing transfer, and a strobe
+       in the first cycle after it
+   * - ``+test=ring_reset``
+     - ring reset alone at its minimum length, released in each byte of a frame and in each cycle of a crossing
+       transfer, and a frame in the first cycle after it
+   * - ``+test=both_resets``
+     - both resets together and overlapping, from a random state
+   * - ``+test=config_change``
+     - each configuration register written at spread phases, each block checked against a single configuration
+   * - ``+test=tap_reset``
+     - tap reset as a short write, repeated right after completion, while frozen and in block 0
+   * - ``+test=registers``
+     - every register and unused address, read and write, events and clear
+   * - ``+test=mse_read``
+     - MSE reads across snapshot updates
+
+The sustained workload prints these figures, which the limits bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Line
+     - Meaning
+     - Bound
+   * - ``FIGURE block_cycles N``
+     - longest interval in ``clk`` cycles between the last outputs of two consecutive blocks
+     - 896
+   * - ``FIGURE latency_cycles N``
+     - longest interval from the edge that samples a block's last symbol to the edge on which its last output is
+       valid
+     - 1,100
+   * - ``FIGURE latency_spread_cycles N``
+     - longest minus shortest of those intervals
+     - 0
+
+A short four-state simulation (Icarus) checks that no control output is unknown after reset, and the netlist runs repeat
+the bench on the synthesized and routed netlists with random memory contents.
+
+Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Content
+   * - ``params.hex``
+     - five lines: q, step_ff, step_fb, cursor d and the number of blocks N
+   * - ``symbols.hex``
+     - one line per slot from slot 0, {valid, sym_i[11:0], sym_q[11:0]} in 7 digits, at least 128N + 128 slots, where
+       valid = 0 means no strobe, and slot i is driven in cycle t0 + 7i
+   * - ``expected.hex``
+     - one line per output in output order from block 0's symbol 128, {dec_i[4:0], dec_q[4:0], soft_i[11:0],
+       soft_q[11:0]} in 9 digits, 128N lines
+   * - ``mse.hex``
+     - one line per block, its MSE snapshot in 4 digits
