@@ -7,14 +7,14 @@ from twill_model.channels import load_channels, received_stream
 from twill_model.datapath import HALF, Config, run
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
-STEP_FF = 4
-STEP_FB = 6
+STEP_FF = 3
+STEP_FB = 8
 
 # name: channel, order, cursor, blocks, SNR in dB (None for no noise), missing slots
 CASES = {
     "identity": ("identity", 5, 0, 4, None, ()),
     "multipath": ("multipath", 5, 0, 16, 40.0, ()),
-    "qam4": ("echo", 1, 0, 12, 25.0, ()),
+    "qam4": ("echo", 1, 0, 16, 25.0, ()),
     "missing": ("identity", 2, 3, 6, 30.0, (5, 127, 200, 383, 384, 600, 601, 602)),
 }
 
