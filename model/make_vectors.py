@@ -28,7 +28,7 @@ def write_case(directory, channel, order, cursor, blocks, snr_db, missing, seed)
     sym_i = np.where(valid, sym_i, 0)
     sym_q = np.where(valid, sym_q, 0)
     config = Config(order=order, step_ff=STEP_FF, step_fb=STEP_FB, cursor=cursor)
-    results = run(valid, sym_i, sym_q, blocks, config)
+    results = run(valid, sym_i, sym_q, blocks, config, keep_taps=True)
 
     directory.mkdir(parents=True, exist_ok=True)
     params = [order, STEP_FF, STEP_FB, cursor, blocks]
@@ -46,14 +46,35 @@ def write_case(directory, channel, order, cursor, blocks, snr_db, missing, seed)
     return results
 
 
+def word(re, im):
+    return ((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF)
+
+
+def write_trace(directory, results):
+    """Per-block spectra and taps, one word per bin in natural order, for unit benches."""
+    directory.mkdir(parents=True, exist_ok=True)
+    files = {name: [] for name in ("R", "Z", "X", "X_previous", "C_output", "ff_taps", "fb_taps")}
+    for result in results:
+        for name, (re, im) in result.spectra.items():
+            files[name] += [f"{word(a, b):08x}\n" for a, b in zip(re, im)]
+        ff_re, ff_im, fb_re, fb_im = result.taps_used
+        files["ff_taps"] += [f"{word(a, b):08x}\n" for a, b in zip(ff_re, ff_im)]
+        files["fb_taps"] += [f"{word(a, b):08x}\n" for a, b in zip(fb_re, fb_im)]
+    for name, lines in files.items():
+        (directory / f"{name.lower()}.hex").write_text("".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors of every case.")
     parser.add_argument("--directory", type=pathlib.Path, default=CASES_DIRECTORY)
+    parser.add_argument("--trace", type=pathlib.Path, help="also write per-block spectra and taps of every case here")
     arguments = parser.parse_args()
     channels = load_channels()
     for seed, (name, (channel, order, cursor, blocks, snr_db, missing)) in enumerate(CASES.items(), start=11):
         results = write_case(arguments.directory / name, channels[channel], order, cursor, blocks, snr_db, missing, seed)
         print(f"{name}: {blocks} blocks, mse " + " ".join(str(result.mse) for result in results))
+        if arguments.trace:
+            write_trace(arguments.trace / name, results)
 
 
 if __name__ == "__main__":

@@ -29,6 +29,7 @@ class BlockResult:
     mse: int
     error_sum: int
     taps_used: tuple = field(repr=False, default=None)
+    spectra: dict = field(repr=False, default=None)
 
 
 def slot_samples(valid, sym_i, sym_q):
@@ -120,7 +121,7 @@ def update_stream(taps, spectra, config, block, width):
 
 
 def run(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps=False):
-    """Whole datapath over a number of blocks; configs is one Config or one per period from -1; feedback=False holds B at zero."""
+    """Whole datapath over a number of blocks; configs is one Config or one per period from -1; feedback=False holds B at zero, keep_taps keeps taps and spectra."""
     if isinstance(configs, Config):
         configs = [configs] * (blocks + 1)
     slot_re, slot_im = slot_samples(valid, sym_i, sym_q)
@@ -146,6 +147,9 @@ def run(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps
         # pass B and update
         x_re, x_im = decision_spectrum(decision_i, decision_q, width)
         spectra = (r_re, r_im, z_re, z_im, x_re, x_im, previous_re, previous_im)
+        if keep_taps:
+            results[-1].spectra = {"R": (r_re, r_im), "Z": (z_re, z_im), "X": (x_re, x_im),
+                                   "X_previous": (previous_re, previous_im), "C_output": (y_re, y_im)}
         taps = update_stream(taps, spectra, config, block, width)
         if not feedback:
             taps = taps[:2] + (zero, zero)
