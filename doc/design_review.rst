@@ -6,8 +6,9 @@ memories, the crossings, the floorplan and the clock plan. Each item below gives
 now in the *Twill-FDE specification* and the *Twill-FDE interface specification* or the reason for none, and the test or
 run that covers it. A test or run marked *planned* does not exist yet and covers nothing until it runs.
 
-The bench tests are those of the *Twill-FDE specification*, section *Verification*. The SRAM port assertions (one access
-per cycle on each single-port macro and on each port of a 2P macro) are active in every bench test.
+The bench tests are those of the *Twill-FDE specification*, section *Verification*, and the RTL's assertions (one access
+per cycle on each single-port macro and each port of a 2P macro, at most one valid engine input per cycle) are active in
+every bench run. The reference model's schedule report is run with ``python3 -m twill_model.schedule`` in ``model/``.
 
 
 Plan review
@@ -29,16 +30,16 @@ Plan review
      - high
      - None within one engine and the planned schedule. The requirement stays as stated and the figure stands as an
        open item with this cause. S1 records the alternative examined since.
-     - ``+test=sustained``, lines ``latency_cycles`` and ``latency_spread_cycles`` (planned). Reference model schedule
-       report, ``model/twill_model/schedule.py`` (planned).
+     - ``+test=workload``, lines ``latency_cycles`` and ``latency_spread_cycles`` (planned). Reference model schedule
+       report, ``model/twill_model/schedule.py``, run: 1,540 cycles for the planned schedule.
    * - R2
      - With L = 16, s = 17 and T = 12 the loop bound 2L + s + T of at most 63 holds, yet B(m) still holds the engine
        input in the cycles where A(m + 2) starts.
      - medium
      - Second bound L + s of at most 31. The schedule fixes L = 16 and s = 8 (B starts at phase 377), which leaves
        seven idle cycles before pass A.
-     - Reference model schedule report (planned). Bench check that at most one engine input is valid per cycle, in
-       every test (planned).
+     - Reference model schedule report, run: no cycle in which two passes share the engine. Engine input assertion in
+       every bench run (planned).
    * - R3
      - At the period boundary C(m + 1)'s first reads meet the update's last reads on port B of both tap macros, the
        update's reads meet the apply's writes on ``u_eq_spectrum``, and B(m)'s last writes meet C(m + 1)'s reads on
@@ -47,14 +48,16 @@ Plan review
      - The operands of the last 16 update positions are prefetched into a 16-entry flop buffer in phases 300 to 600,
        and X_m of those positions stays in a second 16-entry buffer for the apply. Every port's use by phase is
        tabulated in the specification.
-     - SRAM port assertions in every test, ``+test=sustained`` (planned).
+     - Reference model schedule report, run: no double-booked port and no data hazard. SRAM port assertions in every
+       bench run (planned).
    * - R4
      - After a core reset C(0) reads X_(-1) and pass A reads the old half of window 0, neither ever written. The
        unknown value spreads over every bin and into the taps, so no output after a reset can be checked.
      - high
      - The first-block flag forces X_(-1) and the old half of window 0 to zero and holds the first update. Taps are
        written in period -1 (S3), and streams across a period boundary keep their own period's flags (P1).
-     - ``+test=random_start``, four-state reset simulation, netlist runs with random memory contents (all planned).
+     - ``+test=reset_min`` from power-up, four-state reset simulation, netlist runs with random memory contents (all
+       planned).
    * - R5
      - Pass A read block m + 2's last sample at phase 895, while a symbol sampled in that cycle is readable only from
        897. A late or missing strobe gave a stale sample in every later block.
@@ -62,7 +65,7 @@ Plan review
      - The start-up offset places the last slot's write one cycle before its read, and the slot closes three cycles
        after its nominal cycle. Strobes take the nearest slot (S4), which replaces the plan's allowance of 14 cycles
        of lateness.
-     - ``+test=strobe_jitter``, ``+test=strobe_faults`` (planned).
+     - ``+test=strobes`` (planned).
    * - R6
      - With a toggle handshake, a ring reset after one transfer (request and acknowledge both 1) clears the request,
        the core sees a change and applies the ring's reset values. The outcome depends on the toggle parity.
@@ -70,27 +73,26 @@ Plan review
      - Four-phase handshake, idle at reset, capture on the synchronized rising edge of the request. Bundle valid
        flags (S6), bundle registers without reset (S5), and the ring registers reload from the core after a ring
        reset.
-     - ``+test=ring_reset``, ``+test=core_reset``, ``+test=both_resets``, each at the minimum length and in each
-       cycle of a transfer (planned).
+     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_min``, ``+test=reset_sweep`` (planned).
    * - R7
      - A tap reset written as 1 then 0, 0.4 us apart, straddles a block boundary about 6% of the time and is lost,
        because configuration applies only at block boundaries.
      - medium
      - Tap reset is an event: the write sets a request that the core answers through status once the taps are
        rewritten.
-     - ``+test=tap_reset`` (planned).
+     - ``+test=config``, tap reset written as 1 then 0 at once (planned).
    * - R8
      - A node leaving reset after the first byte of a frame takes a later byte as a hop count and can write a wrong
        register here or in the other equalizer.
      - medium
      - Frames are separated by an idle cycle, and after a ring reset the node acts on bytes only after it has sampled
        an idle cycle.
-     - ``+test=ring_reset``, released in each byte of a frame (planned).
+     - ``+test=reset_ring``, released in each byte of a frame (planned).
    * - R9
      - A 16-bit MSE read byte by byte while a new snapshot lands reads 0x01FF for a step from 0x00FF to 0x0100.
      - medium
      - Reading MSE_LOW copies the high byte into the MSE_HIGH holding register.
-     - ``+test=mse_read`` (planned).
+     - ``+test=ring``, MSE_LOW read swept across the arrival of a snapshot (planned).
    * - R10
      - The north row's three 2P strips fill 2,108.5 of about 2,150 um, the centre of the north edge lies over
        ``u_delay128``, and no signal crosses a strip north to south.
@@ -112,14 +114,15 @@ Plan review
      - medium
      - None within three passes, since no transform is free for the error, and the structure is the requirements'.
        The reference model measures the floor and the specification states it.
-     - Reference model convergence runs on the test channels (planned). The settled MSE is to be measured there.
+     - Reference model convergence study on the test channels, ``model/study.py`` (planned). The settled MSE is to be
+       measured there.
    * - R13
      - Feedback from the previous block acts only on outputs within the channel's post-cursor span of the block
        start. On a one-symbol echo only output 0 gains, and the gain found was 0.0 dB.
      - low
      - None within the requirements, which fix the feedback on the previous block's decisions. The reference model
        reports the feedback gain.
-     - Reference model runs with and without feedback on the test channels (planned).
+     - Reference model convergence study, with and without feedback (planned).
 
 
 Second review
@@ -145,7 +148,7 @@ Second review
      - high
      - Still open. The latency limit stays unmet with the planned schedule. The exact figure of the alternative and
        its first double-booked cycle are in the model's schedule report.
-     - Reference model schedule report, ``model/twill_model/schedule.py`` (planned).
+     - Reference model schedule report, ``model/twill_model/schedule.py``, run.
    * - S2
      - The ECO's output budget of 3.6 ns leaves 3.45 ns for the insertion delay to the output port registers, their
        clock-to-output and the wire to the southern third. A base tree built to its 2.7 ns limit leaves 0.75 ns for
@@ -159,27 +162,27 @@ Second review
        held, so C(0) multiplies by taps that were never written.
      - high
      - Fixed. After every core reset period -1 runs the tap-initialisation stream over all 256 bins.
-     - ``+test=random_start``, ``+test=core_reset`` (planned).
+     - ``+test=reset_core``, ``+test=reset_min`` (planned).
    * - S4
      - With symbols counted by strobes, one lost strobe moves every later symbol of the block one slot early, and the
        error carries into the next blocks' windows.
      - high
      - Fixed. Each strobe takes the nearest slot, and an empty slot is written as zero and sets ``symbol_missing``.
-     - ``+test=strobe_faults`` (planned).
+     - ``+test=strobes`` (planned).
    * - S5
      - A ring reset during a configuration transfer resets the ring's bundle register while the core captures it, so
        the core takes a mix of old and reset fields.
      - high
      - Fixed. The bundle registers have no reset and load only while the request and the synchronized acknowledge
        are both low.
-     - ``+test=ring_reset``, reset in each cycle of a transfer (planned).
+     - ``+test=reset_ring``, ``+test=reset_sweep`` (planned).
    * - S6
      - After both resets each side is told to load its configuration from the other, so the ring reloads the core's
        reset values or the core takes the ring's before either holds a real configuration.
      - high
      - Fixed. Each bundle carries a valid flag, both sides use the reset values while neither is valid, and a host
        write wins over a reload.
-     - ``+test=both_resets`` (planned).
+     - ``+test=reset_min``, ``+test=reset_sweep`` (planned).
 
 
 Specification review
@@ -205,7 +208,7 @@ These cases were found while the specification was written.
        block's update.
      - high
      - Fixed. Each stream latches its own period's enables, flags, parity and configuration when it starts.
-     - ``+test=random_start``, ``+test=config_change``, ``+test=sustained`` (planned).
+     - ``+test=workload`` (block 0 compared bit for bit), ``+test=config`` (planned).
    * - P2
      - The ring clears an event request when a status bundle shows done = 1, and the core clears done only after it
        sees the request low. A host that writes tap_reset again within about 1 us after CONTROL[1] reads 0 (three
@@ -214,7 +217,7 @@ These cases were found while the specification was written.
      - medium
      - Fixed. The ring passes a request to the core only while the latest status shows done = 0 and clears it only on
        done = 1 after passing it.
-     - ``+test=tap_reset``, request repeated right after completion (planned).
+     - A tap reset repeated right after the previous one completes, to be added to ``+test=config`` (planned).
    * - P3
      - The core runs with ORDER = 4 and STEP_FF = 2. After a ring reset alone the host writes STEP_FF = 3 in the
        first frame the node accepts, before the first status bundle has arrived. The write sets
@@ -224,7 +227,7 @@ These cases were found while the specification was written.
      - The interface specification forbids configuration writes in the reload window, 16 ``ring_clk`` cycles after
        the release, and states the outcome of one. A hardware fix would reload every field not written since the
        reset.
-     - ``+test=ring_reset``, writes inside and after the reload window (planned).
+     - ``+test=reset_ring`` for writes after the reload window. A write inside it is not tested yet (planned).
    * - P4
      - The status bundle carries the core's active configuration. A write that the core has taken as pending in phase
        100 of a period, followed by a ring reset alone in phase 500 of the same period, reloads the older active
@@ -232,4 +235,4 @@ These cases were found while the specification was written.
      - low
      - None yet. Carrying the pending configuration in the status bundle removes it. A host that resets the ring
        writes its configuration again.
-     - ``+test=ring_reset`` (planned).
+     - None yet (planned with the fix).

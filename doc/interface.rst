@@ -261,9 +261,9 @@ after the request was passed. The core, seeing a request with done = 0, performs
 done when it sees the request low. A new request therefore waits until the core has seen the previous one withdrawn.
 
 * clear_status: the core clears ``symbol_missing`` and ``symbol_collision`` when it takes the request.
-* tap_reset: the core takes the request with the configuration at the start of a period, as the *Twill-FDE
-  specification*, section *Configuration timing*, gives. The next block is the first equalized with the initial taps,
-  and done is set once the last of them is written.
+* tap_reset: the core takes the request when a period's tap update starts, as the *Twill-FDE specification*, section
+  *Configuration timing*, gives. The next block is the first equalized with the initial taps, and done is set once the
+  last of them is written.
 
 MSE and status
 ~~~~~~~~~~~~~~

@@ -325,15 +325,19 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The core keeps a pending configuration, taken from the ring, and an active one. At phase 0 of each period the active
-configuration (freeze, order, step_ff, step_fb and cursor) is loaded from the pending one, and the tap-reset request is
-sampled. The configuration of period p applies to all of block p: its slicing, outputs and MSE, its tap update through
-phase 13 of period p + 1, and a tap initialisation run in that period. A sampled tap-reset request turns that period's
-stream into the initialisation stream, from period -1 on. While the sequencer is not running, the active configuration
-follows the pending one at once, so a configuration written before the first symbol applies to period -1 and block 0.
+configuration (freeze, order, step_ff, step_fb and cursor) is loaded from the pending one. The configuration of period p
+applies to all of block p: its slicing, outputs and MSE, its tap update through phase 13 of period p + 1, and a tap
+initialisation run in that period. The update stream samples the tap-reset request when it starts, in phase 643 of every
+period from -1 on, and a request seen then turns that period's stream into the initialisation stream. While the
+sequencer is not running, the active configuration follows the pending one at once, so a configuration written before
+the first symbol applies to period -1 and block 0.
 
 
 Sizes and margins
 -----------------
+
+A path through memory or flops has spare cycles when the data is ready earlier than the one cycle between a write and a
+read that the SRAM timing requires.
 
 .. list-table::
    :header-rows: 1
@@ -357,34 +361,34 @@ Sizes and margins
    * - engine output, A(p + 2) end to C(p + 1) start
      - 0 idle cycles
      - 1166 + 1 = 896 + 271
-   * - tap loop, last update write to first apply read of a bin
-     - 10 cycles
+   * - tap loop, update write to apply read of a bin
+     - 9 spare cycles
      - worst bin k = 15: written by 648 + 240 + 6 = 894, read in 896 + 15 - 7 = 904
-   * - reorder, last write to read of a pair
+   * - reorder, write of a sample to read of its pair
      - 0 spare cycles
      - worst j = 143 (position 241): written in 513, read in 514
-   * - receive window, last write to read
+   * - receive window, write of a slot to its first read
      - 0 spare cycles
-     - written in t0 + 896m + 893, read from t0 + 896m + 894
-   * - receive window, last read to overwrite
-     - 261 cycles
+     - last slot of block m written in t0 + 896m + 893, read in t0 + 896m + 894
+   * - receive window, last read of a slot to its overwrite
+     - 260 spare cycles
      - worst slot at window index 128
    * - X_p flop buffer, engine output to apply read
-     - 16 cycles
+     - 15 spare cycles
      - worst bin k = 15: out in 888, read in 904
    * - X_p in ``u_dec_spectrum``, write to apply read
-     - 23 cycles
-     - worst over bins with position below 240
+     - 22 spare cycles
+     - worst over the bins of positions 0 to 239
    * - boundary buffers
      - 16 (64 + 6W) + 16 (2W) flops, 2,816 at W = 14
-     - operands of the prefetch plus X_p of the last 16 positions, about 0.18 mm² as scan flops (an
-       estimate)
+     - operands of the prefetch plus X_p of the last 16 positions, about 0.18 mm² as scan flops (an estimate)
    * - latency, last symbol to last output
      - 1,540 cycles
      - from t0 + 896m + 889 to S0 + 896m + 635, against the requirement of 1,100
    * - latency spread
      - 0 cycles
-     - fixed phases for every block with nominal strobes
+     - fixed phases for every block with nominal strobes, and up to 3 cycles either way for a strobe elsewhere in
+       its window
 
 The reorder buffer and the receive window run without a spare cycle, so a register added on either path moves the whole
 schedule. The latency misses its requirement by 440 cycles. Pass A cannot run in the period that inverts its window,
@@ -652,33 +656,33 @@ the interface specification and drives the pins only. The SRAM port assertions a
 
    * - Test
      - Content and checks
-   * - ``+test=sustained``
-     - nominal strobes for many blocks, every output and MSE compared, throughput and latency figures printed, and the
-       activity for power written
-   * - ``+test=strobe_jitter``
-     - strobes anywhere in their seven-cycle windows, outputs unchanged
-   * - ``+test=strobe_faults``
-     - missing and doubled strobes, zero samples and flags, later blocks unaffected
-   * - ``+test=random_start``
-     - random flop and memory contents before the first reset, outputs as from a clean start
-   * - ``+test=core_reset``
-     - core reset alone at its minimum length, in mid-traffic and in each cycle of a crossing transfer, and a strobe
-       in the first cycle after it
-   * - ``+test=ring_reset``
-     - ring reset alone at its minimum length, released in each byte of a frame and in each cycle of a crossing
-       transfer, and a frame in the first cycle after it
-   * - ``+test=both_resets``
-     - both resets together and overlapping, from a random state
-   * - ``+test=config_change``
-     - each configuration register written at spread phases, each block checked against a single configuration
-   * - ``+test=tap_reset``
-     - tap reset as a short write, repeated right after completion, while frozen and in block 0
-   * - ``+test=registers``
-     - every register and unused address, read and write, events and clear
-   * - ``+test=mse_read``
-     - MSE reads across snapshot updates
+   * - ``+test=workload``
+     - a case's symbols with nominal strobes, every output and MSE compared, throughput and latency figures printed,
+       and the activity for power written
+   * - ``+test=reference``
+     - the bench's own reference against the case vectors
+   * - ``+test=strobes``
+     - early, late, missing and doubled strobes, the last slot of a block at its window edges, sticky flags and their
+       clearing
+   * - ``+test=qam1024``
+     - 1024-QAM at full scale, saturating symbols and the slicer's corner points
+   * - ``+test=ring``
+     - register map, access types, unused addresses, forwarding, back-to-back frames, events and MSE reads swept
+       across the arrival of a snapshot
+   * - ``+test=config``
+     - configuration written in the middle of a block, each block checked against a single configuration, and tap
+       reset as a short write
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic, at several points of the schedule, with a strobe in the first cycle after it
+   * - ``+test=reset_ring``
+     - ring reset alone in mid-traffic, released in each byte of a frame, a frame in the first cycle after it, and
+       the minimum length at every cycle of a status transfer
+   * - ``+test=reset_min``
+     - minimum-length resets alone and together at random points, and both from power-up
+   * - ``+test=reset_sweep``
+     - each reset alone and both together at every cycle of a transfer between the clocks
 
-The sustained workload prints these figures, which the limits bound:
+The workload run prints these figures, which the limits bound:
 
 .. list-table::
    :header-rows: 1
