@@ -164,7 +164,7 @@ def accesses(plan, periods):
             for j in range(HALF, POINTS, 2):
                 word = (j - HALF) >> 1
                 add(base + plan.reorder_read(j), "dec_spectrum", "", False, word,
-                    [((word, 0), ("y", period, j)), ((word, 1), ("y", period, j + 1))], f"decision pair {j}")
+                    [((word, 0), ("y", period, j)), ((word, 1), ("y", period, j + 1))], f"C({period}) pair {j}")
 
             # pass B output: decision spectrum, update reads and tap writes
             for position in range(POINTS):
@@ -265,6 +265,36 @@ def minimum_b_start(plan):
     return need[critical], critical
 
 
+def phase_table(all_accesses, plan, block=2):
+    """Phase ranges of the accesses that belong to one block, relative to the period that processes it."""
+    import re
+    groups = defaultdict(list)
+    for access in all_accesses:
+        if access.memory.startswith("delay") or access.label.startswith("initialise"):
+            continue
+        numbers = [int(n) for n in re.findall(r"-?\d+", access.label)]
+        if access.label.startswith("slot"):
+            owner, period = numbers[0] // HALF, numbers[0] // HALF - plan.a_lead
+        elif access.label.startswith("A("):
+            owner, period = numbers[0], numbers[0] - plan.a_lead
+        else:
+            owner, period = numbers[0], numbers[0]
+        if owner == block:
+            kind = re.sub(r"-?\d+", "n", access.label)
+            groups[(access.memory, access.port, kind)].append(access.cycle - PERIOD * period)
+    lines = []
+    for (memory, port, kind), phases in sorted(groups.items()):
+        phases = sorted(phases)
+        runs = [[phases[0], phases[0]]]
+        for phase in phases[1:]:
+            if phase - runs[-1][1] > 8:
+                runs.append([phase, phase])
+            runs[-1][1] = phase
+        ranges = ", ".join(f"{first}..{last}" for first, last in runs)
+        lines.append(f"    {memory + ('.' + port if port else ''):16s} {kind:22s} {len(phases):4d} accesses, phases {ranges}")
+    return lines
+
+
 def report(plan, name, periods=4):
     """Print the schedule checks of one plan and return the first conflict and hazard."""
     all_accesses = accesses(plan, periods)
@@ -291,6 +321,10 @@ def report(plan, name, periods=4):
     for cycle, memory, label, key, found in hazards[:6]:
         period, phase = divmod(cycle, PERIOD)
         print(f"    hazard: cycle {cycle} (period {period} phase {phase}) {memory} {label} wants {key}, finds {found}")
+    if not conflicts:
+        print("  accesses for block 2, phases relative to the period that processes the pass "
+              "(the delay lines take one write and one read every cycle):")
+        print("\n".join(phase_table(all_accesses, plan)))
     if conflicts:
         print("  accesses around the first double-booked cycle:")
         print("\n".join(timeline(all_accesses, conflicts[0][0] - 4, conflicts[0][0] + 3)))
