@@ -210,6 +210,7 @@ module twill_tap_unit #(
     .rst_n(rst_n),
     .running(running),
     .phase(phase),
+    .period_first(period_first),
     .b_enable(b_enable),
     .first_block(first_block),
     .init_taps(init_taps),

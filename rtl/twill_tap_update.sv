@@ -5,6 +5,7 @@ module twill_tap_update #(
   input  logic                      rst_n,
   input  logic                      running,
   input  logic [9:0]                phase,
+  input  logic                      period_first,
   input  logic                      b_enable,
   input  logic                      first_block,
   input  logic                      init_taps,
@@ -71,6 +72,33 @@ module twill_tap_update #(
   logic [4:0] cursor_delay;
   logic       normal_mode;
 
+  // tap reset request
+  // The request is sampled in the second cycle of the period, after the active
+  // configuration has been loaded. A request that has started a stream is not taken
+  // again until it has been withdrawn, because it stays high for some time after
+  // tap_reset_done while the answer crosses to the ring.
+  logic period_second;
+  logic reset_sampled;
+  logic reset_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_second <= 1'b0;
+      reset_sampled <= 1'b0;
+      reset_taken <= 1'b0;
+    end else begin
+      period_second <= period_first;
+      if (period_second) begin
+        reset_sampled <= tap_reset_pending && !reset_taken;
+      end
+      if (start && reset_sampled) begin
+        reset_taken <= 1'b1;
+      end else if (!tap_reset_pending) begin
+        reset_taken <= 1'b0;
+      end
+    end
+  end
+
   // The configuration is taken at the start of the stream, which ends in the next period.
   assign start = running && phase == 10'd643 && (b_enable || init_taps);
   assign normal_mode = write_mode && !init_mode;
@@ -89,9 +117,9 @@ module twill_tap_update #(
     end else if (start) begin
       head_valid <= 1'b1;
       head_position <= 8'd0;
-      write_mode <= init_taps || tap_reset_pending || !(freeze || first_block);
-      init_mode <= init_taps || tap_reset_pending;
-      reset_requested <= tap_reset_pending;
+      write_mode <= init_taps || reset_sampled || !(freeze || first_block);
+      init_mode <= init_taps || reset_sampled;
+      reset_requested <= reset_sampled;
       bank <= parity;
       shift_ff <= step_ff;
       shift_fb <= step_fb;
@@ -123,7 +151,7 @@ module twill_tap_update #(
       tap_reset_done <= 1'b0;
     end else begin
       if (start) begin
-        write_pending <= init_taps || tap_reset_pending || !(freeze || first_block);
+        write_pending <= init_taps || reset_sampled || !(freeze || first_block);
       end else if (stage_valid[8] && stage_position[8] == 8'd255) begin
         write_pending <= 1'b0;
       end
