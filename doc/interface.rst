@@ -8,7 +8,7 @@ their timing, and the outcome wherever two requests meet. The arithmetic, the sc
 reset are in the *Twill-FDE specification*.
 
 A cycle of a clock begins at its rising edge. A signal sampled at edge e is held by its pin register in the cycle that
-begins at e, and "in cycle n" refers to that register or to an output flop. W is the engine width ``ENGINE_WIDTH``.
+begins at e, and "in cycle n" refers to that register or to an output flop.
 
 
 Ports
