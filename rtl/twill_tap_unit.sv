@@ -405,7 +405,7 @@ module twill_tap_unit #(
   end
 
   // one access per cycle on each single-port macro and each port of the tap macros
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(apply_tap_read && update_tap_read));
       assert (!(rx0_write && rx0_apply_read) && !(rx0_write && rx0_update_read) && !(rx0_apply_read && rx0_update_read));
@@ -421,14 +421,14 @@ module twill_tap_unit #(
   // The apply of C(p+1) must not read a tap whose update of block p is not yet
   // written. Positions are written in order, so the bin read must not lie beyond
   // the position on port A in the cycle of the request.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && apply_tap_read && update_write_pending) begin
       assert (ff_taps_a_enable && reverse(apply_tap_address) <= reverse(ff_taps_a_address));
     end
   end
 
   // pass B output in the phases the update stream expects
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && update_check_valid) begin
       assert (out_valid && out_pass == 2'd1 && out_position == update_check_position);
     end
