@@ -4,8 +4,9 @@ module twill_twiddle_multiplier #(
     input  logic                    clk,
     input  logic [ENGINE_WIDTH-1:0] in_re,
     input  logic [ENGINE_WIDTH-1:0] in_im,
-    input  logic [15:0]             cosine,
-    input  logic [15:0]             sine,
+    input  logic [1:0]              quadrant,
+    input  logic [14:0]             cosine,
+    input  logic [14:0]             sine,
     output logic [ENGINE_WIDTH-1:0] out_re,
     output logic [ENGINE_WIDTH-1:0] out_im
 );
@@ -14,7 +15,7 @@ module twill_twiddle_multiplier #(
     localparam int PRODUCT_WIDTH = W + 16;
     localparam int SUM_WIDTH = W + 17;
     localparam int SHIFT = 14;
-    localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1 << (SHIFT - 1));
+    localparam logic [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1 << (SHIFT - 1));
     localparam logic signed [SUM_WIDTH-SHIFT-1:0] MAXIMUM = (SUM_WIDTH - SHIFT)'((1 << (W - 1)) - 1);
     localparam logic signed [SUM_WIDTH-SHIFT-1:0] MINIMUM = -MAXIMUM - (SUM_WIDTH - SHIFT)'(1);
 
@@ -22,14 +23,22 @@ module twill_twiddle_multiplier #(
     logic signed [PRODUCT_WIDTH-1:0] im_sine;
     logic signed [PRODUCT_WIDTH-1:0] im_cosine;
     logic signed [PRODUCT_WIDTH-1:0] re_sine;
-    logic signed [SUM_WIDTH-1:0]     sum_re;
-    logic signed [SUM_WIDTH-1:0]     sum_im;
+    logic [1:0]                      product_quadrant;
 
-    function automatic logic [W-1:0] round_saturate(input logic signed [SUM_WIDTH-1:0] value);
-        logic signed [SUM_WIDTH-1:0]       rounded;
+    logic [SUM_WIDTH-1:0] re_first;
+    logic [SUM_WIDTH-1:0] re_second;
+    logic [SUM_WIDTH-1:0] im_first;
+    logic [SUM_WIDTH-1:0] im_second;
+    logic                 re_first_negative;
+    logic                 re_second_negative;
+    logic                 im_first_negative;
+    logic                 im_second_negative;
+    logic [SUM_WIDTH-1:0] sum_re;
+    logic [SUM_WIDTH-1:0] sum_im;
+
+    function automatic logic [W-1:0] round_saturate(input logic [SUM_WIDTH-1:0] value);
         logic signed [SUM_WIDTH-SHIFT-1:0] shifted;
-        rounded = value + HALF;
-        shifted = rounded[SUM_WIDTH-1:SHIFT];
+        shifted = value[SUM_WIDTH-1:SHIFT];
         if (shifted > MAXIMUM) begin
             return MAXIMUM[W-1:0];
         end
@@ -39,17 +48,38 @@ module twill_twiddle_multiplier #(
         return shifted[W-1:0];
     endfunction
 
-    // products
+    // products with the first-quadrant twiddle
     always_ff @(posedge clk) begin
-        re_cosine <= signed'(in_re) * signed'(cosine);
-        im_sine <= signed'(in_im) * signed'(sine);
-        im_cosine <= signed'(in_im) * signed'(cosine);
-        re_sine <= signed'(in_re) * signed'(sine);
+        re_cosine <= signed'(in_re) * signed'({1'b0, cosine});
+        im_sine <= signed'(in_im) * signed'({1'b0, sine});
+        im_cosine <= signed'(in_im) * signed'({1'b0, cosine});
+        re_sine <= signed'(in_re) * signed'({1'b0, sine});
+        product_quadrant <= quadrant;
     end
 
-    // (re + j im)(cosine - j sine), rounded and saturated
-    assign sum_re = SUM_WIDTH'(re_cosine) + SUM_WIDTH'(im_sine);
-    assign sum_im = SUM_WIDTH'(im_cosine) - SUM_WIDTH'(re_sine);
+    // Quadrant q multiplies the twiddle by (-j)^q, so with first-quadrant c and s,
+    // A = re c + im s and B = im c - re s, the result is (A, B), (B, -A), (-A, -B)
+    // or (-B, A) for q = 0..3: the products are only picked and negated.
+    assign re_first = product_quadrant[0] ? SUM_WIDTH'(im_cosine) : SUM_WIDTH'(re_cosine);
+    assign re_second = product_quadrant[0] ? SUM_WIDTH'(re_sine) : SUM_WIDTH'(im_sine);
+    assign re_first_negative = product_quadrant[1];
+    assign re_second_negative = product_quadrant[1] ^ product_quadrant[0];
+    assign im_first = product_quadrant[0] ? SUM_WIDTH'(re_cosine) : SUM_WIDTH'(im_cosine);
+    assign im_second = product_quadrant[0] ? SUM_WIDTH'(im_sine) : SUM_WIDTH'(re_sine);
+    assign im_first_negative = product_quadrant[1] ^ product_quadrant[0];
+    assign im_second_negative = ~product_quadrant[1];
+
+    // negation as inversion plus one, folded into the rounding sum
+    assign sum_re = (re_first_negative ? ~re_first : re_first)
+                  + (re_second_negative ? ~re_second : re_second)
+                  + HALF
+                  + SUM_WIDTH'(re_first_negative)
+                  + SUM_WIDTH'(re_second_negative);
+    assign sum_im = (im_first_negative ? ~im_first : im_first)
+                  + (im_second_negative ? ~im_second : im_second)
+                  + HALF
+                  + SUM_WIDTH'(im_first_negative)
+                  + SUM_WIDTH'(im_second_negative);
 
     always_ff @(posedge clk) begin
         out_re <= round_saturate(sum_re);

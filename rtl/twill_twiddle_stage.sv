@@ -25,10 +25,11 @@ module twill_twiddle_stage #(
     logic [1:0]  factor;
     logic [7:0]  index_product;
     logic [7:0]  exponent;
-    logic [15:0] rom_cosine;
-    logic [15:0] rom_sine;
-    logic [15:0] cosine;
-    logic [15:0] sine;
+    logic [14:0] rom_cosine;
+    logic [14:0] rom_sine;
+    logic [14:0] cosine;
+    logic [14:0] sine;
+    logic [1:0]  quadrant;
     logic        valid_1;
     logic [1:0]  pass_1;
     logic [7:0]  position_1;
@@ -40,26 +41,28 @@ module twill_twiddle_stage #(
     assign exponent = index_product << SCALE_SHIFT;
 
     twill_twiddle_rom u_rom (
-        .exponent (exponent),
-        .cosine   (rom_cosine),
-        .sine     (rom_sine)
+        .index  (exponent[5:0]),
+        .cosine (rom_cosine),
+        .sine   (rom_sine)
     );
 
     always_ff @(posedge clk) begin
         cosine <= rom_cosine;
         sine <= rom_sine;
+        quadrant <= exponent[7:6];
     end
 
     twill_twiddle_multiplier #(
         .ENGINE_WIDTH (ENGINE_WIDTH)
     ) u_multiplier (
-        .clk    (clk),
-        .in_re  (in_re),
-        .in_im  (in_im),
-        .cosine (cosine),
-        .sine   (sine),
-        .out_re (out_re),
-        .out_im (out_im)
+        .clk      (clk),
+        .in_re    (in_re),
+        .in_im    (in_im),
+        .quadrant (quadrant),
+        .cosine   (cosine),
+        .sine     (sine),
+        .out_re   (out_re),
+        .out_im   (out_im)
     );
 
     // sample tags follow the multiplier's two register stages
