@@ -144,7 +144,7 @@ module twill_engine #(
     end
 
     // the sequencer never drives two sources at once
-    always_ff @(posedge engine_clk) begin
+    always @(posedge engine_clk) begin
         if (rst_n) begin
             assert (!((apply_valid && decision_valid) || (apply_valid && window_valid) || (decision_valid && window_valid)));
         end

@@ -165,7 +165,7 @@ module twill_engine_stage #(
     end
 
     // a new run can only start once the previous one has drained
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(butterfly && draining));
         end
