@@ -34,7 +34,6 @@ module twill_engine_stage #(
 
     logic                butterfly;
     logic                run_start;
-    logic                rotate;
     logic                draining;
     logic [7:0]          drain_position;
     logic signed [W-1:0] a_re;
@@ -45,7 +44,6 @@ module twill_engine_stage #(
     logic signed [W:0]   sum_im;
     logic signed [W:0]   difference_re;
     logic signed [W:0]   difference_im;
-    logic signed [W:0]   reverse_re;
     logic signed [W-1:0] result_sum_re;
     logic signed [W-1:0] result_sum_im;
     logic signed [W-1:0] result_difference_re;
@@ -98,18 +96,19 @@ module twill_engine_stage #(
     assign sum_im = a_im + b_im;
     assign difference_re = a_re - b_re;
     assign difference_im = a_im - b_im;
-    assign reverse_re = b_re - a_re;
 
     // odd stages saturate and apply -j to the last quarter, even stages halve
     generate
         if (ODD) begin : g_odd
+            logic              rotate;
+            logic signed [W:0] reverse_re;
             assign rotate = in_position[PARTNER_BIT - 1];
+            assign reverse_re = b_re - a_re;
             assign result_sum_re = saturate(sum_re);
             assign result_sum_im = saturate(sum_im);
             assign result_difference_re = rotate ? saturate(difference_im) : saturate(difference_re);
             assign result_difference_im = rotate ? saturate_symmetric(reverse_re) : saturate(difference_im);
         end else begin : g_even
-            assign rotate = 1'b0;
             assign result_sum_re = halve(sum_re);
             assign result_sum_im = halve(sum_im);
             assign result_difference_re = halve(difference_re);
