@@ -5,8 +5,8 @@ module twill_twiddle_multiplier #(
     input  logic [ENGINE_WIDTH-1:0] in_re,
     input  logic [ENGINE_WIDTH-1:0] in_im,
     input  logic [1:0]              quadrant,
-    input  logic [14:0]             cosine,
-    input  logic [14:0]             sine,
+    input  logic [23:0]             cosine_digits,
+    input  logic [23:0]             sine_digits,
     output logic [ENGINE_WIDTH-1:0] out_re,
     output logic [ENGINE_WIDTH-1:0] out_im
 );
@@ -48,12 +48,33 @@ module twill_twiddle_multiplier #(
         return shifted[W-1:0];
     endfunction
 
+    // Booth partial products, each negative one inverted with its one added at the bottom
+    function automatic logic signed [PRODUCT_WIDTH-1:0] product(input logic [W-1:0] data,
+                                                                input logic [23:0] digits);
+        logic signed [PRODUCT_WIDTH-1:0] sum;
+        logic signed [PRODUCT_WIDTH-1:0] ones;
+        logic signed [W:0]               magnitude;
+        logic signed [W:0]               term;
+        sum = '0;
+        ones = '0;
+        for (int digit = 0; digit < 8; digit++) begin
+            magnitude = digits[3 * digit] ? (W + 1)'(signed'(data)) : '0;
+            if (digits[3 * digit + 1]) begin
+                magnitude = {data, 1'b0};
+            end
+            term = digits[3 * digit + 2] ? ~magnitude : magnitude;
+            sum = sum + (PRODUCT_WIDTH'(term) <<< (2 * digit));
+            ones[2 * digit] = digits[3 * digit + 2];
+        end
+        return sum + ones;
+    endfunction
+
     // products with the first-quadrant twiddle
     always_ff @(posedge clk) begin
-        re_cosine <= signed'(in_re) * signed'({1'b0, cosine});
-        im_sine <= signed'(in_im) * signed'({1'b0, sine});
-        im_cosine <= signed'(in_im) * signed'({1'b0, cosine});
-        re_sine <= signed'(in_re) * signed'({1'b0, sine});
+        re_cosine <= product(in_re, cosine_digits);
+        im_sine <= product(in_im, sine_digits);
+        im_cosine <= product(in_im, cosine_digits);
+        re_sine <= product(in_re, sine_digits);
         product_quadrant <= quadrant;
     end
 

@@ -27,12 +27,27 @@ module twill_twiddle_stage #(
     logic [7:0]  exponent;
     logic [14:0] rom_cosine;
     logic [14:0] rom_sine;
-    logic [14:0] cosine;
-    logic [14:0] sine;
+    logic [23:0] cosine_digits;
+    logic [23:0] sine_digits;
     logic [1:0]  quadrant;
     logic        valid_1;
     logic [1:0]  pass_1;
     logic [7:0]  position_1;
+
+    // radix-4 Booth digits {negative, two, one} of a 15-bit unsigned value, eight digits
+    function automatic logic [23:0] booth_digits(input logic [14:0] value);
+        logic [16:0] bits;
+        logic [23:0] digits;
+        bits = {2'b00, value} << 1;
+        for (int digit = 0; digit < 8; digit++) begin
+            logic [2:0] group;
+            group = bits[2 * digit +: 3];
+            digits[3 * digit] = group[0] ^ group[1];
+            digits[3 * digit + 1] = (group == 3'b011) || (group == 3'b100);
+            digits[3 * digit + 2] = group[2] && !(group[1] && group[0]);
+        end
+        return digits;
+    endfunction
 
     // exponent of the sample entering the input register
     assign index = 8'(next_position[LOW-1:0]);
@@ -47,22 +62,22 @@ module twill_twiddle_stage #(
     );
 
     always_ff @(posedge clk) begin
-        cosine <= rom_cosine;
-        sine <= rom_sine;
+        cosine_digits <= booth_digits(rom_cosine);
+        sine_digits <= booth_digits(rom_sine);
         quadrant <= exponent[7:6];
     end
 
     twill_twiddle_multiplier #(
         .ENGINE_WIDTH (ENGINE_WIDTH)
     ) u_multiplier (
-        .clk      (clk),
-        .in_re    (in_re),
-        .in_im    (in_im),
-        .quadrant (quadrant),
-        .cosine   (cosine),
-        .sine     (sine),
-        .out_re   (out_re),
-        .out_im   (out_im)
+        .clk           (clk),
+        .in_re         (in_re),
+        .in_im         (in_im),
+        .quadrant      (quadrant),
+        .cosine_digits (cosine_digits),
+        .sine_digits   (sine_digits),
+        .out_re        (out_re),
+        .out_im        (out_im)
     );
 
     // sample tags follow the multiplier's two register stages
