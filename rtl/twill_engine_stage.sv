@@ -119,7 +119,9 @@ module twill_engine_stage #(
     assign delay_write_re = butterfly ? result_difference_re : b_re;
     assign delay_write_im = butterfly ? result_difference_im : b_im;
 
-    // differences leave the delay line exactly DELAY cycles after their butterfly
+    // Differences leave the delay line exactly DELAY cycles after their butterfly.
+    // Their tags are rebuilt from the start of the butterfly run instead of being
+    // carried through the delay line, which saves eleven bits per delay entry.
     assign drain_offset = run_elapsed - DRAIN_FIRST;
     assign draining = (run_elapsed >= DRAIN_FIRST) & (drain_offset < run_length);
     assign drain_position = run_position | (8'(drain_offset) & BLOCK_MASK);

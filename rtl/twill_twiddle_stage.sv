@@ -49,7 +49,7 @@ module twill_twiddle_stage #(
         return digits;
     endfunction
 
-    // exponent of the sample entering the input register
+    // exponent of the sample the stage output register takes next
     assign index = 8'(next_position[LOW-1:0]);
     assign factor = {next_position[LOW], next_position[LOW + 1]};
     assign index_product = (factor[0] ? index : 8'd0) + (factor[1] ? {index[6:0], 1'b0} : 8'd0);
