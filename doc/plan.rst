@@ -146,9 +146,9 @@ sample carries its position t within its pass (0 to 255), its pass and a valid b
 1. An inverse pass conjugates its input: (re, im) becomes (re, neg(im)).
 2. Stage s combines the earlier partner a (bit 8 - s of t is 0) with the later partner b (that bit is 1) into the sum
    a + b, which keeps the earlier position, and the difference a - b, which takes the later one. Both are exact at
-   W + 1 bits. Odd stages saturate each result with sat_W, even stages round it with rnd(x, 1), which always fits W
-   bits.
-3. Before each even stage, a sample is multiplied by -j, (re, im) becoming (im, neg(re)), when bits 9 - s' and 8 - s'
+   W + 1 bits. Odd stages saturate each result with sat_W, even stages take sat_W(rnd(x, 1)), because the largest
+   difference rounds to one step past full scale.
+3. Before each even stage, a sample is multiplied by -j, (re, im) becoming (im, neg(re)), when bits 8 - s' and 7 - s'
    of its position are both 1, s' being the odd stage just done (after stage 1, t[7] and t[6]).
 4. After stages 2, 4 and 6 every sample is multiplied by the twiddle W_256^e with e = t[5:0] (t[7] + 2 t[6]),
    e = 4 t[3:0] (t[5] + 2 t[4]) and e = 16 t[1:0] (t[3] + 2 t[2]) respectively, all mod 256. With c and s the twiddle

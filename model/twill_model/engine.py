@@ -81,7 +81,8 @@ def butterfly(re, im, stage, width):
     out_im = out_im.reshape(shape)
     if stage % 2:
         return sat(out_re, width), sat(out_im, width)
-    return rnd(out_re, 1), rnd(out_im, 1)
+    # the largest difference rounds up to one past full scale
+    return sat(rnd(out_re, 1), width), sat(rnd(out_im, 1), width)
 
 
 def rotate(re, im, odd_stage, width):
