@@ -45,7 +45,6 @@ module twill_config_core (
     logic [3:0] pending_step_ff;
     logic [3:0] pending_step_fb;
     logic [4:0] pending_cursor;
-    logic       tap_reset_requested;
     logic       clear_status;
 
     // handshake hold-off
@@ -123,23 +122,18 @@ module twill_config_core (
     end
 
     // tap reset event
-    // The request is passed to the tap unit at a period start only, so that an update stream never sees it
-    // change midway.
+    // The tap unit samples the pending request at the start of each update stream, so a request taken in the
+    // middle of a stream runs in the next one.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            tap_reset_requested <= 1'b0;
             tap_reset_pending <= 1'b0;
             tap_reset_acknowledged <= 1'b0;
         end else begin
             if (tap_reset_pending && tap_reset_done) begin
-                tap_reset_requested <= 1'b0;
                 tap_reset_pending <= 1'b0;
                 tap_reset_acknowledged <= 1'b1;
             end else begin
                 if (config_valid && config_tap_reset_request && !tap_reset_acknowledged) begin
-                    tap_reset_requested <= 1'b1;
-                end
-                if (apply && tap_reset_requested) begin
                     tap_reset_pending <= 1'b1;
                 end
                 if (config_valid && !config_tap_reset_request) begin
