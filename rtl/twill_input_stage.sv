@@ -36,7 +36,7 @@ module twill_input_stage #(
     localparam logic [2:0] OFFSET_AFTER_FIRST = 3'd4;
     localparam logic [2:0] OFFSET_LAST = 3'd6;
 
-    // window reads span phases 637..892, issued from phase 636 + t
+    // read t addresses the macro in phase 637 + t and is registered from phase 636 + t
     localparam logic [9:0] READ_FIRST_PHASE = 10'd636;
     localparam logic [9:0] READ_LAST_PHASE = 10'd891;
     localparam logic [7:0] READ_POSITION_OFFSET = 8'd124;

@@ -30,7 +30,7 @@ module twill_slicer #(
         end
     end
 
-    // the index is the top q bits of soft_value + 2048, the decision the centre of that cell
+    // the index is the top q bits of the soft value plus 2048, the decision the centre of its cell
     assign offset_soft = {~soft_1[11], soft_1[10:0]};
 
     always_comb begin
