@@ -34,15 +34,15 @@ module twill_tap_apply #(
 );
 
   localparam int W = ENGINE_WIDTH;
-  localparam int PRODUCT_WIDTH = 16 + W + 2;
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 1;
+  localparam int SUM_WIDTH = W + 18;
   localparam int SHIFTED_WIDTH = SUM_WIDTH - 13;
   localparam logic signed [SHIFTED_WIDTH-1:0] SAMPLE_MAX = SHIFTED_WIDTH'((1 << (W - 1)) - 1);
   localparam logic signed [SHIFTED_WIDTH-1:0] SAMPLE_MIN = -SHIFTED_WIDTH'(1 << (W - 1));
   localparam int STAGES = 12;
 
-  // Bin k is requested in phase k - 8, its operands arrive in phase k - 5, Z is on
-  // the output in phase k and {Z, X} is requested for u_eq_spectrum in phase k + 4.
+  // Bin k is requested in phase k - 8, its operands arrive in phase k - 5 and enter
+  // the products in phase k - 4, Z is on the output in phase k and {Z, X} is
+  // requested for u_eq_spectrum in phase k + 4.
   // The write waits until phase k + 5 because the update of the previous block reads
   // u_eq_spectrum up to phase 4.
   logic             start;
@@ -116,19 +116,12 @@ module twill_tap_apply #(
     x_buffer_word <= x_buffer[{stage2_bin[4], stage2_bin[5], stage2_bin[6], stage2_bin[7]}];
   end
 
-  // operands
-  logic [2*W-1:0]         r_word;
+  // operands, with the source of X chosen a cycle ahead of the products
   logic [2*W-1:0]         x_word;
-  logic signed [15:0]     ff_re;
-  logic signed [15:0]     ff_im;
-  logic signed [15:0]     fb_re;
-  logic signed [15:0]     fb_im;
-
-  assign r_word = bank ? rx1_read_data : rx0_read_data;
-  assign ff_re = ff_read_data[31:16];
-  assign ff_im = ff_read_data[15:0];
-  assign fb_re = fb_read_data[31:16];
-  assign fb_im = fb_read_data[15:0];
+  logic [31:0]            ff_tap;
+  logic [31:0]            fb_tap;
+  logic [2*W-1:0]         r_operand;
+  logic [2*W-1:0]         x_operand;
 
   always_comb begin
     if (first) begin
@@ -140,72 +133,62 @@ module twill_tap_apply #(
     end
   end
 
-  // W R and B X
-  logic signed [PRODUCT_WIDTH-1:0] ff_product_re;
-  logic signed [PRODUCT_WIDTH-1:0] ff_product_im;
-  logic signed [PRODUCT_WIDTH-1:0] fb_product_re;
-  logic signed [PRODUCT_WIDTH-1:0] fb_product_im;
-
-  // the rounding constant of rnd(sum, 13) rides on the feedforward product
-  twill_tap_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(W),
-    .PRODUCT_WIDTH(PRODUCT_WIDTH)
-  ) u_ff_multiplier (
-    .clk(clk),
-    .a_re(ff_re),
-    .a_im(ff_im),
-    .b_re(r_word[2*W-1:W]),
-    .b_im(r_word[W-1:0]),
-    .bias(PRODUCT_WIDTH'(4096)),
-    .product_re(ff_product_re),
-    .product_im(ff_product_im)
-  );
-
-  twill_tap_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(W),
-    .PRODUCT_WIDTH(PRODUCT_WIDTH)
-  ) u_fb_multiplier (
-    .clk(clk),
-    .a_re(fb_re),
-    .a_im(fb_im),
-    .b_re(x_word[2*W-1:W]),
-    .b_im(x_word[W-1:0]),
-    .bias(PRODUCT_WIDTH'(0)),
-    .product_re(fb_product_re),
-    .product_im(fb_product_im)
-  );
-
-  // sum
-  logic signed [SUM_WIDTH-1:0] sum_re;
-  logic signed [SUM_WIDTH-1:0] sum_im;
-
   always_ff @(posedge clk) begin
-    sum_re <= SUM_WIDTH'(ff_product_re) + SUM_WIDTH'(fb_product_re);
-    sum_im <= SUM_WIDTH'(ff_product_im) + SUM_WIDTH'(fb_product_im);
+    ff_tap <= ff_read_data;
+    fb_tap <= fb_read_data;
+    r_operand <= bank ? rx1_read_data : rx0_read_data;
+    x_operand <= x_word;
   end
 
-  // round and saturate
-  logic signed [SHIFTED_WIDTH-1:0] shifted_re;
-  logic signed [SHIFTED_WIDTH-1:0] shifted_im;
-  logic signed [W-1:0]             z_re;
-  logic signed [W-1:0]             z_im;
+  // Z = W R + B X with the rounding constant of rnd(sum, 13)
+  logic [SHIFTED_WIDTH-1:0] shifted_re;
+  logic [SHIFTED_WIDTH-1:0] shifted_im;
 
-  assign shifted_re = sum_re[SUM_WIDTH-1:13];
-  assign shifted_im = sum_im[SUM_WIDTH-1:13];
+  twill_tap_product_sum #(
+    .A_WIDTH(16),
+    .B_WIDTH(W),
+    .PRODUCTS(4),
+    .SUM_WIDTH(SUM_WIDTH),
+    .LOW_WIDTH(13),
+    .NEGATE(4'b1010)
+  ) u_sum_re (
+    .clk(clk),
+    .a({fb_tap[15:0], fb_tap[31:16], ff_tap[15:0], ff_tap[31:16]}),
+    .b({x_operand[W-1:0], x_operand[2*W-1:W], r_operand[W-1:0], r_operand[2*W-1:W]}),
+    .bias(SUM_WIDTH'(4096)),
+    .sum(shifted_re)
+  );
+
+  twill_tap_product_sum #(
+    .A_WIDTH(16),
+    .B_WIDTH(W),
+    .PRODUCTS(4),
+    .SUM_WIDTH(SUM_WIDTH),
+    .LOW_WIDTH(13),
+    .NEGATE(4'b0000)
+  ) u_sum_im (
+    .clk(clk),
+    .a({fb_tap[15:0], fb_tap[31:16], ff_tap[15:0], ff_tap[31:16]}),
+    .b({x_operand[2*W-1:W], x_operand[W-1:0], r_operand[2*W-1:W], r_operand[W-1:0]}),
+    .bias(SUM_WIDTH'(4096)),
+    .sum(shifted_im)
+  );
+
+  // saturate
+  logic signed [W-1:0] z_re;
+  logic signed [W-1:0] z_im;
 
   always_comb begin
-    if (shifted_re > SAMPLE_MAX) begin
+    if ($signed(shifted_re) > SAMPLE_MAX) begin
       z_re = SAMPLE_MAX[W-1:0];
-    end else if (shifted_re < SAMPLE_MIN) begin
+    end else if ($signed(shifted_re) < SAMPLE_MIN) begin
       z_re = SAMPLE_MIN[W-1:0];
     end else begin
       z_re = shifted_re[W-1:0];
     end
-    if (shifted_im > SAMPLE_MAX) begin
+    if ($signed(shifted_im) > SAMPLE_MAX) begin
       z_im = SAMPLE_MAX[W-1:0];
-    end else if (shifted_im < SAMPLE_MIN) begin
+    end else if ($signed(shifted_im) < SAMPLE_MIN) begin
       z_im = SAMPLE_MIN[W-1:0];
     end else begin
       z_im = shifted_im[W-1:0];
@@ -227,21 +210,21 @@ module twill_tap_apply #(
 
   // {Z, X} for u_eq_spectrum
   logic [2*W-1:0] z_delay [4];
-  logic [2*W-1:0] x_delay [9];
+  logic [2*W-1:0] x_delay [8];
 
   always_ff @(posedge clk) begin
     z_delay[0] <= {apply_re, apply_im};
-    x_delay[0] <= x_word;
+    x_delay[0] <= x_operand;
     for (int i = 1; i < 4; i++) begin
       z_delay[i] <= z_delay[i-1];
     end
-    for (int i = 1; i < 9; i++) begin
+    for (int i = 1; i < 8; i++) begin
       x_delay[i] <= x_delay[i-1];
     end
   end
 
   assign eq_write_request = stage_valid[STAGES];
   assign eq_write_address = eq_bin;
-  assign eq_write_data = {z_delay[3], x_delay[8]};
+  assign eq_write_data = {z_delay[3], x_delay[7]};
 
 endmodule

@@ -57,12 +57,12 @@ module twill_tap_update #(
   endfunction
 
   // Position pos is in stage s in phase 644 + pos + s, so that the engine delivers
-  // X_p in stage 4 and the tap write is on port A in phase 648 + pos + 5.
+  // X_p in stage 4 and the tap write is on port A in phase 648 + pos + 6.
   logic       start;
   logic       head_valid;
   logic [7:0] head_position;
-  logic [8:1] stage_valid;
-  logic [7:0] stage_position [1:8];
+  logic [9:1] stage_valid;
+  logic [7:0] stage_position [1:9];
   logic       write_mode;
   logic       init_mode;
   logic       reset_requested;
@@ -133,13 +133,13 @@ module twill_tap_update #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      for (int i = 1; i <= 8; i++) begin
+      for (int i = 1; i <= 9; i++) begin
         stage_position[i] <= 8'd0;
       end
     end else begin
-      stage_valid <= {stage_valid[7:1], head_valid};
+      stage_valid <= {stage_valid[8:1], head_valid};
       stage_position[1] <= head_position;
-      for (int i = 2; i <= 8; i++) begin
+      for (int i = 2; i <= 9; i++) begin
         stage_position[i] <= stage_position[i-1];
       end
     end
@@ -152,10 +152,10 @@ module twill_tap_update #(
     end else begin
       if (start) begin
         write_pending <= init_taps || reset_sampled || !(freeze || first_block);
-      end else if (stage_valid[8] && stage_position[8] == 8'd255) begin
+      end else if (stage_valid[9] && stage_position[9] == 8'd255) begin
         write_pending <= 1'b0;
       end
-      tap_reset_done <= stage_valid[8] && stage_position[8] == 8'd255 && init_mode && reset_requested;
+      tap_reset_done <= stage_valid[9] && stage_position[9] == 8'd255 && init_mode && reset_requested;
     end
   end
 
@@ -273,70 +273,106 @@ module twill_tap_update #(
     r_im <= r_word[W-1:0];
   end
 
-  // stages 5 to 7: E conj(R) and E conj(X) with the rounding constant 2^(S-1)
-  logic signed [PRODUCT_WIDTH-1:0] ff_bias;
-  logic signed [PRODUCT_WIDTH-1:0] fb_bias;
-  logic signed [PRODUCT_WIDTH-1:0] ff_product_re;
-  logic signed [PRODUCT_WIDTH-1:0] ff_product_im;
-  logic signed [PRODUCT_WIDTH-1:0] fb_product_re;
-  logic signed [PRODUCT_WIDTH-1:0] fb_product_im;
+  // stages 5 to 7: E conj(R) and E conj(X_(p-1)) with the rounding constant 2^(S-1),
+  // shifted right by 8
+  logic [PRODUCT_WIDTH-1:0] ff_bias;
+  logic [PRODUCT_WIDTH-1:0] fb_bias;
+  logic [SHIFTED_WIDTH-1:0] ff_product_re;
+  logic [SHIFTED_WIDTH-1:0] ff_product_im;
+  logic [SHIFTED_WIDTH-1:0] fb_product_re;
+  logic [SHIFTED_WIDTH-1:0] fb_product_im;
 
   assign ff_bias = PRODUCT_WIDTH'(128) << shift_ff;
   assign fb_bias = PRODUCT_WIDTH'(128) << shift_fb;
 
-  twill_tap_multiplier #(
+  twill_tap_product_sum #(
     .A_WIDTH(W),
     .B_WIDTH(W),
-    .PRODUCT_WIDTH(PRODUCT_WIDTH),
-    .CONJUGATE(1'b1)
-  ) u_ff_multiplier (
+    .PRODUCTS(2),
+    .SUM_WIDTH(PRODUCT_WIDTH),
+    .LOW_WIDTH(8),
+    .NEGATE(2'b00)
+  ) u_ff_re (
     .clk(clk),
-    .a_re(error_re),
-    .a_im(error_im),
-    .b_re(r_re),
-    .b_im(r_im),
+    .a({error_im, error_re}),
+    .b({r_im, r_re}),
     .bias(ff_bias),
-    .product_re(ff_product_re),
-    .product_im(ff_product_im)
+    .sum(ff_product_re)
   );
 
-  twill_tap_multiplier #(
+  twill_tap_product_sum #(
     .A_WIDTH(W),
     .B_WIDTH(W),
-    .PRODUCT_WIDTH(PRODUCT_WIDTH),
-    .CONJUGATE(1'b1)
-  ) u_fb_multiplier (
+    .PRODUCTS(2),
+    .SUM_WIDTH(PRODUCT_WIDTH),
+    .LOW_WIDTH(8),
+    .NEGATE(2'b10)
+  ) u_ff_im (
     .clk(clk),
-    .a_re(error_re),
-    .a_im(error_im),
-    .b_re(previous_delay_re[1]),
-    .b_im(previous_delay_im[1]),
-    .bias(fb_bias),
-    .product_re(fb_product_re),
-    .product_im(fb_product_im)
+    .a({error_re, error_im}),
+    .b({r_im, r_re}),
+    .bias(ff_bias),
+    .sum(ff_product_im)
   );
 
-  // stage 7: old taps, from port B or from the prefetch buffer
-  logic [31:0] ff_old;
-  logic [31:0] fb_old;
-  logic [7:0]  init_angle;
+  twill_tap_product_sum #(
+    .A_WIDTH(W),
+    .B_WIDTH(W),
+    .PRODUCTS(2),
+    .SUM_WIDTH(PRODUCT_WIDTH),
+    .LOW_WIDTH(8),
+    .NEGATE(2'b00)
+  ) u_fb_re (
+    .clk(clk),
+    .a({error_im, error_re}),
+    .b({previous_delay_im[1], previous_delay_re[1]}),
+    .bias(fb_bias),
+    .sum(fb_product_re)
+  );
 
-  always_ff @(posedge clk) begin
-    if (&stage_position[7][7:4]) begin
-      ff_old <= prefetch_ff[stage_position[7][3:0]];
-      fb_old <= prefetch_fb[stage_position[7][3:0]];
-    end else begin
-      ff_old <= ff_read_data;
-      fb_old <= fb_read_data;
-    end
-    init_angle <= 8'(reverse(stage_position[7]) * cursor_delay);
-  end
+  twill_tap_product_sum #(
+    .A_WIDTH(W),
+    .B_WIDTH(W),
+    .PRODUCTS(2),
+    .SUM_WIDTH(PRODUCT_WIDTH),
+    .LOW_WIDTH(8),
+    .NEGATE(2'b10)
+  ) u_fb_im (
+    .clk(clk),
+    .a({error_re, error_im}),
+    .b({previous_delay_im[1], previous_delay_re[1]}),
+    .bias(fb_bias),
+    .sum(fb_product_im)
+  );
 
-  // stage 8: new taps
+  // stage 8: step shift, and the old taps from port B or from the prefetch buffer
   logic signed [SHIFTED_WIDTH-1:0] ff_step_re;
   logic signed [SHIFTED_WIDTH-1:0] ff_step_im;
   logic signed [SHIFTED_WIDTH-1:0] fb_step_re;
   logic signed [SHIFTED_WIDTH-1:0] fb_step_im;
+  logic [31:0]                     ff_old [2];
+  logic [31:0]                     fb_old [2];
+  logic [7:0]                      init_angle [2];
+
+  always_ff @(posedge clk) begin
+    ff_step_re <= $signed(ff_product_re) >>> shift_ff;
+    ff_step_im <= $signed(ff_product_im) >>> shift_ff;
+    fb_step_re <= $signed(fb_product_re) >>> shift_fb;
+    fb_step_im <= $signed(fb_product_im) >>> shift_fb;
+    if (&stage_position[7][7:4]) begin
+      ff_old[0] <= prefetch_ff[stage_position[7][3:0]];
+      fb_old[0] <= prefetch_fb[stage_position[7][3:0]];
+    end else begin
+      ff_old[0] <= ff_read_data;
+      fb_old[0] <= fb_read_data;
+    end
+    ff_old[1] <= ff_old[0];
+    fb_old[1] <= fb_old[0];
+    init_angle[0] <= 8'(reverse(stage_position[7]) * cursor_delay);
+    init_angle[1] <= init_angle[0];
+  end
+
+  // stage 9: new taps
   logic signed [SUM_WIDTH-1:0]     ff_sum_re;
   logic signed [SUM_WIDTH-1:0]     ff_sum_im;
   logic signed [SUM_WIDTH-1:0]     fb_sum_re;
@@ -348,14 +384,10 @@ module twill_tap_update #(
   logic [15:0]                     init_re;
   logic [15:0]                     init_im;
 
-  assign ff_step_re = SHIFTED_WIDTH'(ff_product_re >>> 8) >>> shift_ff;
-  assign ff_step_im = SHIFTED_WIDTH'(ff_product_im >>> 8) >>> shift_ff;
-  assign fb_step_re = SHIFTED_WIDTH'(fb_product_re >>> 8) >>> shift_fb;
-  assign fb_step_im = SHIFTED_WIDTH'(fb_product_im >>> 8) >>> shift_fb;
-  assign ff_sum_re = SUM_WIDTH'($signed(ff_old[31:16])) + SUM_WIDTH'(ff_step_re);
-  assign ff_sum_im = SUM_WIDTH'($signed(ff_old[15:0])) + SUM_WIDTH'(ff_step_im);
-  assign fb_sum_re = SUM_WIDTH'($signed(fb_old[31:16])) + SUM_WIDTH'(fb_step_re);
-  assign fb_sum_im = SUM_WIDTH'($signed(fb_old[15:0])) + SUM_WIDTH'(fb_step_im);
+  assign ff_sum_re = SUM_WIDTH'($signed(ff_old[1][31:16])) + SUM_WIDTH'(ff_step_re);
+  assign ff_sum_im = SUM_WIDTH'($signed(ff_old[1][15:0])) + SUM_WIDTH'(ff_step_im);
+  assign fb_sum_re = SUM_WIDTH'($signed(fb_old[1][31:16])) + SUM_WIDTH'(fb_step_re);
+  assign fb_sum_im = SUM_WIDTH'($signed(fb_old[1][15:0])) + SUM_WIDTH'(fb_step_im);
 
   function automatic logic signed [15:0] saturate_tap(input logic signed [SUM_WIDTH-1:0] value);
     if (value > TAP_MAX) begin
@@ -373,13 +405,13 @@ module twill_tap_update #(
   assign fb_new_im = saturate_tap(fb_sum_im);
 
   twill_tap_init u_init (
-    .angle(init_angle),
+    .angle(init_angle[1]),
     .tap_re(init_re),
     .tap_im(init_im)
   );
 
-  assign tap_write_request = stage_valid[8] && write_mode;
-  assign tap_write_address = reverse(stage_position[8]);
+  assign tap_write_request = stage_valid[9] && write_mode;
+  assign tap_write_address = reverse(stage_position[9]);
   assign ff_write_data = init_mode ? {init_re, init_im} : {ff_new_re, ff_new_im};
   assign fb_write_data = init_mode ? 32'd0 : {fb_new_re, fb_new_im};
 
