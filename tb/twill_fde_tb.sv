@@ -134,14 +134,25 @@ module twill_fde_tb;
     return low + random_below(high - low + 1);
   endfunction
 
-  // watchdog
-  real watchdog_us = 2000.0;
+  // watchdog, at about twice the simulated time of each run
+  real watchdog_us = 0.0;
 
-  initial begin
+  task automatic start_watchdog();
+    case (test_name)
+      "workload": watchdog_us = 300.0;
+      "ring": watchdog_us = 500.0;
+      "reset_sweep": watchdog_us = 700.0;
+      default: watchdog_us = 250.0;
+    endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
-    fail("watchdog: the run did not finish");
-  end
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    join_none
+  endtask
 
   task automatic wait_core(input longint cycle);
     while (core_cycle < cycle) @(negedge clk);
@@ -635,7 +646,7 @@ module twill_fde_tb;
   logic [7:0] frame_result[int];
   longint frame_start[int];
   logic [7:0] ring_expect_data[longint];
-  int ring_expect_kind[longint];  // 0 compare, 1 read data
+  int ring_expect_kind[longint];  // 0 compare, 1 read data, 2 any
   int ring_expect_frame[longint];
   bit ring_check = 1'b0;
   semaphore ring_lock = new(1);
@@ -665,7 +676,9 @@ module twill_fde_tb;
           frame_state[frame] = (ring_out_valid === 1'b1) ? FRAME_FORWARDED : FRAME_DROPPED;
         end
         expect_valid = frame_state[frame] != FRAME_DROPPED;
-        if (expect_valid && ring_out_valid === 1'b1) begin
+        if (ring_expect_kind[ring_cycle] == 2) begin
+          expect_valid = ring_out_valid;
+        end else if (expect_valid && ring_out_valid === 1'b1) begin
           if (ring_expect_kind[ring_cycle] == 1) begin
             frame_result[frame] = ring_out_data;
           end else if (ring_out_data !== ring_expect_data[ring_cycle]) begin
@@ -724,6 +737,30 @@ module twill_fde_tb;
     @(negedge ring_clk);
     ring_in_data = data;
     @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_lock.put(1);
+  endtask
+
+  // a burst of other than three bytes, outside the protocol: its forwarding is not judged
+  task automatic ring_burst(input logic [7:0] bytes[$]);
+    longint start;
+    int frame;
+    ring_lock.get(1);
+    @(negedge ring_clk);
+    frame = frame_count;
+    frame_count++;
+    start = ring_cycle;
+    frame_start[frame] = start;
+    frame_state[frame] = FRAME_MUST_FORWARD;
+    foreach (bytes[n]) begin
+      ring_expect_data[start + RING_FORWARD + n] = 8'h00;
+      ring_expect_kind[start + RING_FORWARD + n] = 2;
+      ring_expect_frame[start + RING_FORWARD + n] = frame;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[n];
+      @(negedge ring_clk);
+    end
     ring_in_valid = 1'b0;
     ring_in_data = 8'($urandom);
     ring_lock.put(1);
@@ -1016,6 +1053,25 @@ module twill_fde_tb;
     expect_register(ADDRESS_CONTROL, 8'h00, "freeze cleared");
     poll_status(8'h0c, 8'h0c, 40, "configuration valid");
 
+    // a write is in force for a read that follows it after the minimum gap
+    ring_send(8'd0, {1'b1, ADDRESS_CURSOR}, 8'h0b, FRAME_MUST_FORWARD, frame);
+    ring_send(8'd0, {1'b0, ADDRESS_CURSOR}, 8'($urandom), FRAME_MUST_FORWARD, frame);
+    ring_result(frame, data, forwarded);
+    if (data !== 8'h0b) fail("read right after a write");
+
+    // bursts of other than three bytes are abandoned at the next idle cycle
+    ring_burst('{8'h00, 8'h85});
+    expect_register(ADDRESS_CURSOR, 8'h0b, "after a burst of two bytes");
+    ring_burst('{8'h01, 8'h00, 8'h00, 8'h00, 8'h85});
+    expect_register(ADDRESS_CURSOR, 8'h0b, "after a burst of five bytes");
+    ring_burst('{8'h00});
+    expect_register(ADDRESS_CURSOR, 8'h0b, "after a burst of one byte");
+    ring_burst('{8'h02, 8'h81, 8'h01, 8'h00});
+    ring_burst('{8'h85, 8'h00});
+    expect_register(ADDRESS_CURSOR, 8'h0b, "after a burst of four bytes");
+    expect_register(ADDRESS_CONTROL, 8'h00, "after a burst of four bytes");
+    register_write(ADDRESS_CURSOR, 8'h00);
+
     // read-only and unused addresses ignore writes
     register_write(ADDRESS_ID, 8'h00);
     register_write(ADDRESS_STATUS, 8'h00);
@@ -1126,7 +1182,7 @@ module twill_fde_tb;
     register_write(ADDRESS_CONTROL, control);
     poll_control_idle(40, "clear_status");
     expect_register(ADDRESS_STATUS, 8'h0c, "STATUS after clear_status");
-    wait_core(episode_t0 + 7 * 120);
+    wait_core(episode_t0 + 7 * 115);
     expect_register(ADDRESS_STATUS, 8'h0c, "STATUS before the next event");
     wait_core(episode_t0 + 7 * 190);
     expect_register(ADDRESS_STATUS, 8'h0f, "STATUS after a missing strobe and a collision");
@@ -1138,7 +1194,7 @@ module twill_fde_tb;
     expect_register(ADDRESS_STATUS, 8'h0c, "STATUS before a collision");
     wait_core(episode_t0 + 7 * 330);
     expect_register(ADDRESS_STATUS, 8'h0e, "STATUS after a collision");
-    wait_core(episode_t0 + 7 * 380);
+    wait_core(episode_t0 + 7 * 370);
     expect_register(ADDRESS_STATUS, 8'h0e, "symbol_collision is sticky");
     wait_core(episode_t0 + 7 * 400);
     expect_register(ADDRESS_STATUS, 8'h0f, "STATUS after both events");
@@ -1217,6 +1273,7 @@ module twill_fde_tb;
     end
     for (int p = 8; p <= blocks; p++) schedule[p + 1].cursor = (settings.cursor + 5) % 32;
     schedule[9 + 1].tap_reset = 1'b1;
+    schedule[11 + 1].order = 2;
     for (int p = 12; p <= blocks; p++) schedule[p + 1].cursor = settings.cursor;
     start_episode(next_t0(), blocks, 1'b0);
     wait_core(period_start(0));
@@ -1253,8 +1310,17 @@ module twill_fde_tb;
     register_write(ADDRESS_CONTROL, 8'h02);
     register_write(ADDRESS_CONTROL, 8'h00);
     expect_register(ADDRESS_CONTROL, 8'h02, "tap_reset pending");
+
+    // a second request while the first is pending merges with it
+    register_write(ADDRESS_CONTROL, 8'h02);
     wait_core(period_start(10));
     poll_control_idle(40, "tap_reset done");
+
+    // written just over the crossing delay before a period start, and just after one
+    wait_core(period_start(10) + 780);
+    register_write(ADDRESS_ORDER, 8'd2);
+    wait_core(period_start(11) + 5);
+    register_write(ADDRESS_ORDER, 8'(settings.order));
     wait_core(period_start(11) + 450);
     register_write(ADDRESS_CURSOR, 8'(settings.cursor));
 
@@ -1519,6 +1585,7 @@ module twill_fde_tb;
     random_state = seed;
     if (case_name != "") load_case(case_name);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    start_watchdog();
     case (test_name)
       "workload": test_workload();
       "reference": test_reference();
