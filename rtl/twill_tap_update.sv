@@ -73,24 +73,19 @@ module twill_tap_update #(
   logic       normal_mode;
 
   // tap reset request
-  // The request is sampled in the second cycle of the period, after the active
-  // configuration has been loaded. A request that has started a stream is not taken
+  // The request is taken when an update stream starts, so a request raised during a period
+  // runs in that period's update window. A request that has started a stream is not taken
   // again until it has been withdrawn, because it stays high for some time after
   // tap_reset_done while the answer crosses to the ring.
-  logic period_second;
   logic reset_sampled;
   logic reset_taken;
 
+  assign reset_sampled = tap_reset_pending && !reset_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_second <= 1'b0;
-      reset_sampled <= 1'b0;
       reset_taken <= 1'b0;
     end else begin
-      period_second <= period_first;
-      if (period_second) begin
-        reset_sampled <= tap_reset_pending && !reset_taken;
-      end
       if (start && reset_sampled) begin
         reset_taken <= 1'b1;
       end else if (!tap_reset_pending) begin
