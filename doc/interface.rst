@@ -203,12 +203,11 @@ unused addresses return 0. The values in brackets are the ring reset values.
    * - 0x03
      - STEP_FF
      - R/W
-     - [3:0] step_ff, the feedforward update is shifted right by 8 + step_ff bits [4, provisional until the reference
-       model's convergence runs]
+     - [3:0] step_ff, the feedforward update is shifted right by 8 + step_ff bits [3]
    * - 0x04
      - STEP_FB
      - R/W
-     - [3:0] step_fb, the feedback update is shifted right by 8 + step_fb bits [6, provisional likewise]
+     - [3:0] step_fb, the feedback update is shifted right by 8 + step_fb bits [8]
    * - 0x05
      - CURSOR
      - R/W

@@ -42,8 +42,8 @@ module twill_ring_registers (
     localparam logic [7:0] ID_VALUE = 8'hD5;
 
     localparam logic [2:0] RESET_ORDER = 3'd5;
-    localparam logic [3:0] RESET_STEP_FF = 4'd4;
-    localparam logic [3:0] RESET_STEP_FB = 4'd6;
+    localparam logic [3:0] RESET_STEP_FF = 4'd3;
+    localparam logic [3:0] RESET_STEP_FB = 4'd8;
     localparam logic [4:0] RESET_CURSOR = 5'd0;
 
     logic       gated_clk;
