@@ -26,8 +26,8 @@ module twill_fde_tb;
   localparam logic [6:0] ADDRESS_MSE_HIGH = 7'h08;
   localparam logic [7:0] ID_VALUE = 8'hD5;
   localparam int RESET_ORDER = 5;
-  localparam int RESET_STEP_FF = 4;
-  localparam int RESET_STEP_FB = 6;
+  localparam int RESET_STEP_FF = 3;
+  localparam int RESET_STEP_FB = 8;
   localparam int RESET_CURSOR = 0;
 
   // ring frame outcomes
@@ -541,17 +541,20 @@ module twill_fde_tb;
 
   // resets
 
-  // A stream armed before a core reset starts at its release: a first strobe is sampled at the first edge after
-  // rst_n rises, while the core is still in reset, so it must be ignored; slot 0 follows 7 cycles later.
+  // A stream armed before a core reset starts at its release. Strobes sampled at the first two edges after rst_n
+  // rises find the core still in reset and must be ignored; slot 0 is the next strobe, seven cycles after the first
+  // or, with restart_edge set, at the third edge itself.
   bit restart_armed = 1'b0;
   int restart_blocks = 0;
   bit restart_use_case = 1'b0;
+  bit restart_edge = 1'b0;
   longint core_release_cycle = 0;
 
-  function automatic void arm_restart(input int blocks, input bit use_case);
+  function automatic void arm_restart(input int blocks, input bit use_case, input bit at_third_edge = 1'b0);
     restart_armed = 1'b1;
     restart_blocks = blocks;
     restart_use_case = use_case;
+    restart_edge = at_third_edge;
   endfunction
 
   function automatic void restart_stream();
@@ -560,7 +563,12 @@ module twill_fde_tb;
       restart_armed = 1'b0;
       clear_strobes_from(core_cycle + 1);
       strobe_data[core_cycle + 1] = 24'($urandom);
-      start_episode(core_cycle + 8, restart_blocks, restart_use_case);
+      if (restart_edge) begin
+        strobe_data[core_cycle + 2] = 24'($urandom);
+        start_episode(core_cycle + 3, restart_blocks, restart_use_case);
+      end else begin
+        start_episode(core_cycle + 8, restart_blocks, restart_use_case);
+      end
     end
   endfunction
 
@@ -1350,9 +1358,10 @@ module twill_fde_tb;
     core_reset_release();
     wait_blocks_out(blocks);
 
-    // during the last block's update, at a short length; the status reads 0 after the release
+    // during the last block's update, at a short length, with strobes at the first three edges after the release;
+    // the status reads 0 after it, with no collision from the ignored strobes
     wait_core(period_start(blocks - 1) + 700);
-    arm_restart(blocks, case_loaded);
+    arm_restart(blocks, case_loaded, 1'b1);
     core_reset(5);
     idle_ring(16);
     expect_register(ADDRESS_MSE_LOW, 8'h00, "MSE_LOW after a core reset");
@@ -1485,7 +1494,7 @@ module twill_fde_tb;
     wait_core(period_start(3) + random_below(PERIOD));
     plan_base(blocks);
     schedule_constant(blocks, next_settings);
-    arm_restart(blocks, case_loaded);
+    arm_restart(blocks, case_loaded, 1'b1);
     core_reset(3);
     wait_core(period_start(random_range(0, 1)) + random_below(PERIOD));
 
