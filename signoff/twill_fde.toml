@@ -1,0 +1,39 @@
+include = "signoff/twill_fde.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/twill_fde/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/twill_fde/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/twill_fde/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/twill_fde.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/twill_fde.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizers"
