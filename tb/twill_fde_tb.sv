@@ -38,7 +38,6 @@ module twill_fde_tb;
   localparam int FRAME_DROPPED = 4;
 
   logic clk = 1'b0;
-  // the resets start high, so that their first assertion is an edge for every asynchronous reset
   logic rst_n = 1'b1;
   logic sym_valid = 1'b0;
   logic [11:0] sym_i = 12'd0;
@@ -885,16 +884,15 @@ module twill_fde_tb;
 
   // common start
 
-  // outputs are judged only once the resets have acted
+  // The resets start high and fall once both synchronizers have clocked a 1 in, so that their outputs fall as an
+  // edge too and reach the flops behind gated clocks in a two-state simulation. Outputs are judged from the fall on.
   task automatic power_up(input int core_cycles, input int ring_cycles);
-    ring_check = 1'b0;
-    output_check = 1'b0;
-    idle_core(2);
+    repeat (3) @(posedge ring_clk);
     fork
       both_resets(core_cycles, ring_cycles);
       begin
         wait (rst_n === 1'b0);
-        #1;
+        #1.0;
         output_check = 1'b1;
         ring_check = 1'b1;
       end
