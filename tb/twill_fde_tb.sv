@@ -312,6 +312,7 @@ module twill_fde_tb;
   longint episode_t0 = 0;
   int episode_blocks = 0;
   bit episode_use_case = 1'b0;
+  int vector_blocks = 0;
   logic [33:0] expected_word[$];
   int expected_mse[$];
   longint last_symbol_cycle[$];
@@ -436,10 +437,15 @@ module twill_fde_tb;
       for (int b = 0; b < blocks; b++) $display("MSE %0d %h", b, expected_mse[b]);
     end
 
-    // the model's vectors must agree with this reference
+    // the model's vectors must agree with this reference over the blocks run with the case's configuration
+    vector_blocks = 0;
     if (use_case) begin
+      while (vector_blocks < blocks && vector_blocks < case_blocks && schedule[vector_blocks + 1] == case_config() &&
+             schedule[0] == case_config()) begin
+        vector_blocks++;
+      end
       mismatches = 0;
-      for (int n = 0; n < BLOCK * blocks && case_expected.exists(n); n++) begin
+      for (int n = 0; n < BLOCK * vector_blocks; n++) begin
         if (expected_word[n] !== case_expected[n]) begin
           if (mismatches < 5) begin
             $display("reference and expected.hex differ at block %0d symbol %0d: %h against %h", n / BLOCK,
@@ -449,7 +455,7 @@ module twill_fde_tb;
         end
       end
       if (case_has_mse) begin
-        for (int b = 0; b < blocks && case_mse.exists(b); b++) begin
+        for (int b = 0; b < vector_blocks && case_mse.exists(b); b++) begin
           if (expected_mse[b] != int'(case_mse[b])) begin
             if (mismatches < 5) $display("reference and mse.hex differ at block %0d: %h against %h", b, expected_mse[b], case_mse[b]);
             mismatches++;
@@ -511,7 +517,7 @@ module twill_fde_tb;
                        position + BLOCK, out_dec_i, out_dec_q, $signed(out_soft_i), $signed(out_soft_q),
                        expect_word[33:29], expect_word[28:24], $signed(expect_word[23:12]), $signed(expect_word[11:0])));
       end
-      if (expect_valid && episode_use_case && case_expected.exists(int'(block * BLOCK + position))) begin
+      if (expect_valid && episode_use_case && block < vector_blocks) begin
         if (seen_word !== case_expected[int'(block * BLOCK + position)]) fail("output differs from expected.hex");
       end
       if (expect_valid) outputs_checked++;
@@ -950,6 +956,7 @@ module twill_fde_tb;
     plan_from_case();
     schedule_constant(case_blocks, case_config());
     start_episode(next_t0(), case_blocks, 1'b1);
+    if (vector_blocks != case_blocks) fail("the workload is not checked against all of its vectors");
     for (int b = 0; b < case_blocks; b++) begin
       wait_core(period_start(b) + 860);
       expect_mse(b);
@@ -1455,6 +1462,7 @@ module twill_fde_tb;
   task automatic test_reset_min();
     period_config_t settings;
     period_config_t next_settings;
+    period_config_t last_settings;
     int frame;
     int follow;
     logic [7:0] data;
@@ -1492,9 +1500,16 @@ module twill_fde_tb;
     wait_core(period_start(3) + random_below(PERIOD));
     plan_base(blocks);
     schedule_constant(blocks, next_settings);
+    last_settings = random_config();
+    last_settings.freeze = 1'b1;
+    for (int p = 1; p <= blocks; p++) schedule[p + 1] = last_settings;
     arm_restart(blocks, case_loaded, 1'b1);
     core_reset(3);
-    wait_core(period_start(random_range(0, 1)) + random_below(PERIOD));
+
+    // a frozen configuration from period 1, which both resets must clear on each side
+    wait_core(period_start(0) + 450);
+    write_config(last_settings);
+    wait_core(period_start(1) + random_below(PERIOD));
 
     // both together: the core runs on its reset values, and the ring's first frame is dropped
     plan_random(BLOCK * blocks + BLOCK, RESET_ORDER, 30);
@@ -1506,6 +1521,9 @@ module twill_fde_tb;
     ring_result(follow, data, forwarded);
     if (data !== 8'(RESET_ORDER)) fail("ORDER after both resets");
     expect_register(ADDRESS_STATUS, 8'h00, "STATUS after both resets");
+    idle_ring(60);
+    expect_register(ADDRESS_STATUS, 8'h00, "STATUS well after both resets");
+    expect_config_registers(reset_config(), "no reload after both resets");
     wait_blocks_out(blocks);
     finish_pass();
   endtask
@@ -1558,6 +1576,8 @@ module twill_fde_tb;
       idle_ring(2);
       expect_register(ADDRESS_STATUS, 8'h00, "STATUS after both resets");
       expect_config_registers(reset_config(), "reset values after both resets");
+      idle_ring(20);
+      expect_register(ADDRESS_STATUS, 8'h00, "STATUS well after both resets");
     end
 
     // full function afterwards
