@@ -2,19 +2,16 @@ SIGNOFF_CONFIG := signoff/twill_fde.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: ci bench mutants coverage fourstate model vectors synth floorplan place cts route final views signoff early check-floorplan clean
+.PHONY: ci bench mutants fourstate model vectors synth floorplan place cts route final views signoff early check-floorplan clean
 
 # what CI runs on every landing
-ci: bench fourstate place early check-floorplan
+ci: bench mutants fourstate place early check-floorplan
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
-
-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(JOBS) --out build/signoff/mutants
 
 fourstate:
 	bash tb/fourstate/run.sh
