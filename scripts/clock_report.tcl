@@ -1,0 +1,253 @@
+# Clock tree report: insertion delay and skew of clk and ring_clk at the slow and fast corners, and the slow-corner
+# insertion delay to the out_* port registers. Each corner is timed in a session of its own, since OpenSTA's arrival
+# at a pin is the worst over every loaded corner. CHECK_DB names the database (default build/flow/final.odb).
+#   openroad -no_splash -exit scripts/clock_report.tcl
+set root [file dirname [file dirname [file normalize [info script]]]]
+set database $root/build/flow/final.odb
+if {[info exists ::env(CHECK_DB)]} {
+  set database [file normalize $::env(CHECK_DB)]
+}
+set clk_insertion_limit 2.7
+set clk_skew_limit 0.6
+set port_insertion_limit 2.1
+
+# parent: one child session for each corner, then the verdict
+if {![info exists ::env(CLOCK_CORNER)]} {
+  if {![file exists $database]} {
+    puts "CLOCK REPORT FAIL no database $database"
+    exit 1
+  }
+  puts "database $database"
+  puts "late arrivals at every sink, with the constraints' 5% late derate; skew is the spread of those arrivals"
+  puts [format "%-10s %-6s %6s %6s %9s %9s %9s %7s  %s" clock corner sinks leaves "min (ns)" "max (ns)" "mean (ns)" skew result]
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec openroad -no_splash -exit [info script] 2>@1} output]} {
+      set failed 1
+    }
+    # the child's own lines start with a marker; the tools' messages go to its log
+    file mkdir $root/build/checks
+    set log [open $root/build/checks/clock_report_$corner.log w]
+    puts $log $output
+    close $log
+    foreach line [split $output \n] {
+      if {[regsub {^> } $line {} line]} {
+        puts $line
+      }
+    }
+  }
+  unset ::env(CLOCK_CORNER)
+  if {$failed} {
+    puts "CLOCK REPORT FAIL"
+    exit 1
+  }
+  puts "CLOCK REPORT PASS"
+  exit 0
+}
+
+proc say {text} {
+  puts "> $text"
+}
+
+# child: one corner
+set corner $::env(CLOCK_CORNER)
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/$stdcell_lib.lib
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $pdk/sg13g2_sram/lib/${macro}_$sram_suffix.lib
+}
+read_db $database
+
+proc output_pins {inst} {
+  set pins {}
+  set iterator [$inst pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    }
+  }
+  $iterator finish
+  return $pins
+}
+
+# The clock network from a port: register clock pins are sinks (SRAM clock pins among them), buffers, inverters and
+# clock gates pass the clock on. Returns {sinks leaves others}, a leaf being a net that drives a sink.
+proc clock_network {port} {
+  set sinks {}
+  set leaves {}
+  set others {}
+  set nets [list [get_nets $port]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {![$pin is_load] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+        dict lappend leaves [get_full_name $net] $pin
+      } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]
+                || ([get_property $inst is_clock_gate] && [get_property $pin is_clock])} {
+        # the tree builder's dummy loads, which balance a leaf, drive nothing
+        foreach output [output_pins $inst] {
+          if {[$output net] ne "NULL"} {
+            lappend nets [$output net]
+          }
+        }
+      } else {
+        lappend others $pin
+      }
+    }
+    $iterator finish
+  }
+  return [list $sinks $leaves $others]
+}
+
+# A tree is built once no sink hangs on the port's own net; before that the clocks stay ideal.
+set tree_built 1
+foreach clock {clk ring_clk} {
+  lassign [clock_network $clock] sinks leaves others
+  dict set network $clock [list $sinks $leaves $others]
+  if {[dict exists $leaves $clock]} {
+    set tree_built 0
+  }
+}
+set ::clock_tree_built $tree_built
+set ::SIGNOFF_MODE func
+read_sdc $root/flow/twill_fde.sdc
+
+# parasitics: sign-off's SPEF if newer than the database, else extraction on a routed database, else the placement
+# estimate
+set spef ""
+foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/$corner.spef] {
+  if {[file mtime $candidate] > [file mtime $database]} {
+    set spef $candidate
+  }
+}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "SPEF $spef"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extraction with the platform's rules"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc arrival_row {sinks} {
+  set arrivals [lmap pin $sinks {late_arrival $pin}]
+  set minimum [tcl::mathfunc::min {*}$arrivals]
+  set maximum [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $minimum $maximum $mean [expr {$maximum - $minimum}]]
+}
+
+# the out_* port registers: from each port back through buffers to the register that drives it
+proc port_register {port} {
+  set net [get_nets $port]
+  while 1 {
+    set driver ""
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {[$pin is_driver] && ![$pin is_top_level_port]} {
+        set driver $pin
+      }
+    }
+    $iterator finish
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver instance]
+    if {![get_property $inst is_buffer]} {
+      return $inst
+    }
+    set net [[$inst find_pin A] net]
+  }
+}
+
+say "$corner corner: [expr {$tree_built ? {propagated clocks} : {IDEAL clocks, no clock tree in the database}}], $parasitics"
+set failed 0
+foreach clock {clk ring_clk} {
+  lassign [dict get $network $clock] sinks leaves others
+  if {![llength $sinks]} {
+    say "$clock reaches no sink"
+    set failed 1
+    continue
+  }
+  if {!$tree_built} {
+    say [format "%-10s %-6s %6d %6d %9s %9s %9s %7s  %s" $clock $corner [llength $sinks] [dict size $leaves] - - - - \
+      "ideal"]
+    continue
+  }
+  lassign [arrival_row $sinks] minimum maximum mean skew
+  if {$clock eq "clk"} {
+    set verdict "pass"
+    if {$maximum > $clk_insertion_limit || $skew > $clk_skew_limit} {
+      set verdict "FAIL (limits $clk_insertion_limit and $clk_skew_limit ns)"
+      set failed 1
+    }
+  } else {
+    set verdict "reported"
+  }
+  say [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %7.3f  %s" $clock $corner [llength $sinks] [dict size $leaves] \
+    $minimum $maximum $mean $skew $verdict]
+  foreach pin [lrange $others 0 4] {
+    say "  $clock also reaches [get_full_name $pin], which is neither a sink nor a tree cell"
+    set failed 1
+  }
+}
+
+if {$corner eq "slow"} {
+  set registers {}
+  foreach port [get_ports {out_valid out_dec_i[*] out_dec_q[*] out_soft_i[*] out_soft_q[*]}] {
+    set inst [port_register [get_full_name $port]]
+    if {$inst eq "" || [$inst find_pin CLK] eq "NULL"} {
+      say "[get_full_name $port] is not driven by a register through buffers alone"
+      set failed 1
+      continue
+    }
+    lappend registers [$inst find_pin CLK]
+  }
+  if {[llength $registers] && !$tree_built} {
+    say [format "%-10s %-6s %6d %6s %9s %9s %9s %7s  %s" out_ports $corner [llength $registers] "" - - - - ideal]
+  } elseif {[llength $registers]} {
+    lassign [arrival_row $registers] minimum maximum mean skew
+    set verdict "pass"
+    if {$maximum > $port_insertion_limit} {
+      set verdict "FAIL (limit $port_insertion_limit ns)"
+      set failed 1
+    }
+    say [format "%-10s %-6s %6d %6s %9.3f %9.3f %9.3f %7.3f  %s" out_ports $corner [llength $registers] "" \
+      $minimum $maximum $mean $skew $verdict]
+  }
+}
+
+# without a tree nothing here is judged, and that is no pass
+if {!$tree_built} {
+  say "$corner corner: clock checks need a database with a clock tree (cts, route or final)"
+  set failed 1
+}
+exit $failed
