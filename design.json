@@ -73,12 +73,13 @@
       "+test=strobes +case=missing",
       "+test=qam1024 +case=identity",
       "+test=config +case=multipath",
-      "+test=reset_core +case=qam4",
+      "+test=reset_core +case=multipath",
       "+test=reset_ring +case=qam4",
       "+test=reset_min +seed=1 +case=identity",
-      "+test=reset_min +seed=2 +case=multipath",
+      "+test=reset_min +seed=2 +case=qam4",
       "+test=reset_sweep +case=identity"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/twill_model/datapath.py",
