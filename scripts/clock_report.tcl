@@ -127,7 +127,7 @@ read_sdc $root/flow/twill_fde.sdc
 # parasitics: sign-off's SPEF if newer than the database, else extraction on a routed database, else the placement
 # estimate
 set spef ""
-foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/$corner.spef] {
+foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/$corner.spef $root/build/signoff/*/*/$corner.spef] {
   if {[file mtime $candidate] > [file mtime $database]} {
     set spef $candidate
   }
@@ -214,6 +214,13 @@ foreach clock {clk ring_clk} {
   }
   say [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %7.3f  %s" $clock $corner [llength $sinks] [dict size $leaves] \
     $minimum $maximum $mean $skew $verdict]
+  set macro_pins 0
+  foreach pin $sinks {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      incr macro_pins
+    }
+  }
+  say "  $clock sinks include $macro_pins SRAM clock pins"
   foreach pin [lrange $others 0 4] {
     say "  $clock also reaches [get_full_name $pin], which is neither a sink nor a tree cell"
     set failed 1

@@ -183,7 +183,7 @@ puts "  [llength [get_ports {sym_valid sym_i[*] sym_q[*]}]] pins, $captured capt
 # parasitics: sign-off's slow SPEF if newer than the database, else extraction on a routed database, else the
 # placement estimate
 set spef ""
-foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/slow.spef] {
+foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/slow.spef $root/build/signoff/*/*/slow.spef] {
   if {[file mtime $candidate] > [file mtime $database]} {
     set spef $candidate
   }
