@@ -196,7 +196,7 @@ def trace_chains(instances, aliases, known):
     return chains, failures, len(registers)
 
 
-def break_chain(netlist, instances, chains, chain, work):
+def break_chain(netlist, chains, chain, work):
     """A copy of the netlist with the scan input of the chain's middle register tied low."""
     members, _ = chains[chain]
     if not members:
@@ -265,7 +265,7 @@ def check_chain(chain, length, inversion, pattern, observed, plan):
         if cycle_pattern[clock_bit] and length:
             state = [(cycle_pattern[2] >> chain) & 1] + state[:-1]
 
-    label, _, _, cycles = plan[0]
+    cycles = plan[0][3]
     inputs = [(bits >> chain) & 1 for _, _, bits in pattern[:cycles]]
     outputs = [((out >> chain) & 1) ^ inversion for out in observed[:cycles]]
     lag = next((delay for delay in range(1, cycles - MARGIN)
@@ -303,7 +303,7 @@ def main():
         print(failure)
     label = "intact"
     if arguments.cut is not None:
-        netlist = break_chain(netlist, instances, chains, arguments.cut, arguments.work)
+        netlist = break_chain(netlist, chains, arguments.cut, arguments.work)
         label = f"broken{arguments.cut}"
 
     generator = random.Random(arguments.seed)
