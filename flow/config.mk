@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan: explicit outline, macros and pins by query, scan swap before the grid
-export DIE_AREA = 0 0 2170.56 1089.9
-export CORE_AREA = 10.08 10.08 2160.48 1079.82
+export DIE_AREA = 0 0 2580.48 1304.1
+export CORE_AREA = 10.08 11.34 2570.4 1292.76
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export TWILL_FLOW = $(FLOW_DIR)

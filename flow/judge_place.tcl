@@ -26,6 +26,12 @@ foreach corner {slow fast} {
 }
 report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 3 > $out/setup_paths.rpt
+set listing [open $out/setup_endpoints.rpt w]
+foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count 400 -endpoint_path_count 1] {
+  puts $listing "[format %.3f [get_property $path slack]] [get_full_name [get_property $path startpoint]]\
+    [get_full_name [get_property $path endpoint]]"
+}
+close $listing
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $out/hold_paths.rpt
 report_clock_min_period > $out/clock_period.rpt
 report_design_area > $out/area.rpt

@@ -46,7 +46,8 @@ set narrow_height 118.78
 set wide_width 784.48
 set pin_gap 40.0
 set middle_gap 60.0
-set west_channel 80.0
+set west_channel 60.0
+set tap_share 0.5
 
 # north row, pins south over the engine band; the gap west of u_delay128 carries the north pins and the clock trunk
 set north_y [expr {$core_y + floor(($core_height - $dual_height) / $row_height) * $row_height}]
@@ -60,8 +61,9 @@ if {$x + $dual_width > $core_x + $core_width + 1e-3} {
   utl::error FLW 902 "north row overruns the core by [expr {$x + $dual_width - $core_x - $core_width}] um"
 }
 
-# middle row, pins south over the tap band, short of both ends and split by a gap for the traffic between bands
-set band_height [expr {($north_y - $core_y - $dual_height - $narrow_height) / 2.0}]
+# middle row, pins south over the tap band, short of both ends and split by a gap for the traffic between bands;
+# tap_share is the tap band's part of the height between the rows
+set band_height [expr {($north_y - $core_y - $dual_height - $narrow_height) * $tap_share}]
 set middle_y [expr {$core_y + [twill_snap [expr {$dual_height + $band_height}] $row_height]}]
 set middle_width [expr {2 * $wide_width + $middle_gap}]
 set x [expr {$core_x + [twill_snap [expr {($core_width - $middle_width) / 2.0}] $site_width]}]
@@ -69,13 +71,18 @@ twill_place u_eq_spectrum $wide $x $middle_y R0
 set x [expr {$x + [twill_snap [expr {$wide_width + $middle_gap}] $site_width]}]
 twill_place u_dec_spectrum $wide $x $middle_y R0
 
-# south row, pins north; the row is longer than the core, so one bank stands upright at the west end, pins east
-twill_place u_rx_spectrum0 $narrow $core_x $core_y R90
-set x [expr {$core_x + [twill_snap [expr {$narrow_height + $west_channel}] $site_width]}]
+# south row, pins north, with a channel at the west end for the scan pins and the east end kept clear of the
+# southern third of the east edge
+set x [expr {$core_x + [twill_snap $west_channel $site_width]}]
+twill_place u_rx_spectrum0 $narrow $x $core_y MX
+set x [expr {$x + [twill_snap $narrow_width $site_width]}]
 twill_place u_rx_spectrum1 $narrow $x $core_y MX
 set x [expr {$x + [twill_snap $narrow_width $site_width]}]
 twill_place u_ff_taps $dual $x $core_y MX
 set x [expr {$x + [twill_snap $dual_width $site_width]}]
 twill_place u_fb_taps $dual $x $core_y MX
+if {$x + $dual_width > $core_x + $core_width - 200.0} {
+  utl::error FLW 904 "south row reaches within 200 um of the east edge"
+}
 
 source $::env(TWILL_FLOW)/pins.tcl

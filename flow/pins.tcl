@@ -71,9 +71,8 @@ twill_edge_pins [twill_pin_names {ring_in_valid ring_in_data[*] ring_clk ring_rs
   ring_out_data[*]}] north $gap_centre 1.44
 
 # scan, south in the channels at both ends of the south row
-set west_box [twill_macro_box u_rx_spectrum0]
-set east_box [twill_macro_box u_rx_spectrum1]
-set channel_centre [expr {([lindex $west_box 2] + [lindex $east_box 0]) / 2.0}]
+set east_box [twill_macro_box u_rx_spectrum0]
+set channel_centre [expr {[lindex $east_box 0] / 2.0}]
 twill_edge_pins [twill_pin_names {scan_en test_mode scan_in[*]}] south $channel_centre 4.8
 set west_box [twill_macro_box u_fb_taps]
 set channel_centre [expr {([lindex $west_box 2] + $die_width) / 2.0}]

@@ -79,8 +79,10 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 if {!$twill_signoff} {
     set scan_controls [get_ports {scan_en test_mode}]
     set_input_delay {*}$clk_outside 0.0 $scan_controls
-    # the flow times the free scan controls for setup only: they switch with the shift clock, which sign-off times
-    # in the shift mode, and their hold would only waste buffers
+    # The free scan controls switch only between shift cycles of 40 ns, so the flow gives them five clk cycles to
+    # spread from the pins across the die; sign-off holds them constant and never sees this exception.
+    set_multicycle_path -setup 5 -from $scan_controls
+    # their hold would only waste buffers, for the same reason
     set_false_path -hold -from $scan_controls
 }
 

@@ -22,7 +22,7 @@ MACROS = {
     "u_delay64": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "R0"),
     "u_eq_spectrum": ("RM_IHPSG13_1P_256x64_c2_bm_bist", "R0"),
     "u_dec_spectrum": ("RM_IHPSG13_1P_256x64_c2_bm_bist", "R0"),
-    "u_rx_spectrum0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "R90"),
+    "u_rx_spectrum0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
     "u_rx_spectrum1": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
     "u_ff_taps": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "MX"),
     "u_fb_taps": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "MX"),
@@ -275,6 +275,11 @@ missing = set(scan_registers) - chained
 plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_dfrbp", inst.getMaster().getName())]
 check("scan coverage", not missing and not plain,
       f"{len(chained)} of {len(scan_registers)} scan registers chained, {len(plain)} registers without scan")
+
+# clock gates kept from the RTL, each driving registers
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_slgcp_1"]
+idle = [gate.getName() for gate in gates if not loads(gate.findITerm("GCLK").getNet())]
+check("clock gates", len(gates) >= 4 and not idle, f"{len(gates)} sg13g2_slgcp_1, without loads {idle}")
 
 # routing layers and supply
 tech = database.getTech()
