@@ -891,7 +891,9 @@ module twill_fde_tb;
   // common start
 
   // The resets start high and fall once both synchronizers have clocked a 1 in, so that their outputs fall as an
-  // edge too and reach the flops behind gated clocks in a two-state simulation. Outputs are judged from the fall on.
+  // edge too and reach the flops behind gated clocks in a two-state simulation. Outputs are judged from the fall on,
+  // and so are the design's assertions, which would otherwise check the arbitrary power-up state of a random or
+  // all-ones start in the cycles before the first reset.
   task automatic power_up(input int core_cycles, input int ring_cycles);
     repeat (3) @(posedge ring_clk);
     fork
@@ -899,6 +901,7 @@ module twill_fde_tb;
       begin
         wait (rst_n === 1'b0);
         #1.0;
+        $asserton(0, dut);
         output_check = 1'b1;
         ring_check = 1'b1;
       end
@@ -1604,6 +1607,7 @@ module twill_fde_tb;
   endtask
 
   task automatic main();
+    $assertoff(0, dut);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
