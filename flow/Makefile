@@ -22,6 +22,7 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
 
 route: cts
 	$(ORFS) route

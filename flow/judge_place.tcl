@@ -34,7 +34,8 @@ foreach path [find_timing_paths -path_delay max -path_group clk -group_path_coun
 close $listing
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $out/hold_paths.rpt
 report_clock_min_period > $out/clock_period.rpt
-report_design_area > $out/area.rpt
+report_clock_skew -digits 3 > $out/clock_skew.rpt
+report_clock_latency -digits 3 > $out/clock_latency.rpt
 
 # congestion: a global route on the placed cells
 set_global_routing_layer_adjustment Metal1-Metal5 0.3

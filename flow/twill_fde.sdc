@@ -1,5 +1,6 @@
-# Modes: func (default) and shift, chosen by SIGNOFF_MODE. Sign-off holds the scan controls by case analysis in
-# each mode; the implementation flow, which sets no SIGNOFF_MODE, leaves them free so that repair sees shift paths.
+# mode
+# Sign-off names the mode in SIGNOFF_MODE and holds the scan controls; the flow names none, runs func and leaves the
+# controls free, so that repair sees the shift paths too.
 set twill_mode func
 set twill_signoff 0
 if {[info exists ::env(SIGNOFF_MODE)]} {
