@@ -27,9 +27,12 @@ module twill_twiddle_stage #(
     logic [7:0]  exponent;
     logic [14:0] rom_cosine;
     logic [14:0] rom_sine;
+    logic [23:0] rom_cosine_digits;
+    logic [23:0] rom_sine_digits;
+    logic [23:0] turned_cosine_digits;
+    logic [23:0] turned_sine_digits;
     logic [23:0] cosine_digits;
     logic [23:0] sine_digits;
-    logic [1:0]  quadrant;
     logic        valid_1;
     logic [1:0]  pass_1;
     logic [7:0]  position_1;
@@ -49,6 +52,16 @@ module twill_twiddle_stage #(
         return digits;
     endfunction
 
+    // the negated value has every digit negated
+    function automatic logic [23:0] negate_digits(input logic [23:0] digits);
+        logic [23:0] negated;
+        negated = digits;
+        for (int digit = 0; digit < 8; digit++) begin
+            negated[3 * digit + 2] = !digits[3 * digit + 2];
+        end
+        return negated;
+    endfunction
+
     // exponent of the sample the stage output register takes next
     assign index = 8'(next_position[LOW-1:0]);
     assign factor = {next_position[LOW], next_position[LOW + 1]};
@@ -61,10 +74,36 @@ module twill_twiddle_stage #(
         .sine   (rom_sine)
     );
 
+    assign rom_cosine_digits = booth_digits(rom_cosine);
+    assign rom_sine_digits = booth_digits(rom_sine);
+
+    // Quadrant q multiplies the first-quadrant twiddle c - js by (-j)^q, which gives
+    // c' - js' with (c', s') = (c, s), (-s, c), (-c, -s) or (s, -c), so the multiplier
+    // sees one signed twiddle and never selects or negates its products.
+    always_comb begin
+        case (exponent[7:6])
+            2'd0: begin
+                turned_cosine_digits = rom_cosine_digits;
+                turned_sine_digits = rom_sine_digits;
+            end
+            2'd1: begin
+                turned_cosine_digits = negate_digits(rom_sine_digits);
+                turned_sine_digits = rom_cosine_digits;
+            end
+            2'd2: begin
+                turned_cosine_digits = negate_digits(rom_cosine_digits);
+                turned_sine_digits = negate_digits(rom_sine_digits);
+            end
+            default: begin
+                turned_cosine_digits = rom_sine_digits;
+                turned_sine_digits = negate_digits(rom_cosine_digits);
+            end
+        endcase
+    end
+
     always_ff @(posedge clk) begin
-        cosine_digits <= booth_digits(rom_cosine);
-        sine_digits <= booth_digits(rom_sine);
-        quadrant <= exponent[7:6];
+        cosine_digits <= turned_cosine_digits;
+        sine_digits <= turned_sine_digits;
     end
 
     twill_twiddle_multiplier #(
@@ -73,7 +112,6 @@ module twill_twiddle_stage #(
         .clk           (clk),
         .in_re         (in_re),
         .in_im         (in_im),
-        .quadrant      (quadrant),
         .cosine_digits (cosine_digits),
         .sine_digits   (sine_digits),
         .out_re        (out_re),
