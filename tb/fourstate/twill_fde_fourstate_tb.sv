@@ -78,7 +78,9 @@ module twill_fde_fourstate_tb;
       if ($isunknown(scan_out)) report_unknown("scan_out");
       if (out_valid === 1'b1) begin
         outputs_seen++;
-        if ($isunknown({out_dec_i, out_dec_q, out_soft_i, out_soft_q})) report_unknown("output data with out_valid high", 1'b1);
+        // Icarus 13 reports a concatenation of known values as unknown, so each port is tested alone
+        if ($isunknown(out_dec_i) || $isunknown(out_dec_q) || $isunknown(out_soft_i) || $isunknown(out_soft_q))
+          report_unknown("output data with out_valid high", 1'b1);
       end
     end
   end
