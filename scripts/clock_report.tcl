@@ -143,8 +143,13 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "SPEF $spef"
 } elseif {$routed} {
+  # the extractor keeps its results in the database: the timer takes them through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir $root/build/checks
+  set extracted $root/build/checks/[file rootname [file tail $database]]_$corner.spef
+  write_spef $extracted
+  read_spef $extracted
   set parasitics "extraction with the platform's rules"
 } else {
   source $platform/setRC.tcl
