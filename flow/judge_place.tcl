@@ -1,5 +1,4 @@
-# Judges a placed database: worst paths at each corner, hold, global-route overflow, a RUDY map and a picture.
-# Run with openroad -gui under QT_QPA_PLATFORM=offscreen; JUDGE_DB and JUDGE_OUT name the database and the folder.
+# libraries
 set out $::env(JUDGE_OUT)
 file mkdir $out
 file delete $out/timing.rpt

@@ -1,5 +1,4 @@
-# Three rows of SRAM strips, pins facing the logic bands. Coordinates are from the core's lower-left corner; each
-# macro is found by its wrapper's instance name and checked against the master the plan expects.
+# core outline
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
@@ -9,6 +8,7 @@ set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_y}]
 set site_width 0.48
 set row_height 3.78
 
+# a macro by its wrapper's instance name, which must hold exactly one of the expected master
 proc twill_find_macro {wrapper master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

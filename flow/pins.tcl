@@ -1,4 +1,4 @@
-# Pins by edge, spread evenly about a centre, on the routing tracks; the gaps are taken from the placed macros.
+# die outline
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]

@@ -1,5 +1,3 @@
-# Scan chains by placement: chains 0 to 6 take the clk registers, chain 7 the ring_clk registers. Registers are
-# ordered along a serpentine of vertical stripes and cut into chains of equal length.
 proc twill_location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -78,6 +76,7 @@ proc twill_remove_dead {net} {
   odb::dbNet_destroy $net
 }
 
+# Chains 0 to 6 take the clk registers in serpentine order, cut into equal lengths; chain 7 takes the ring_clk ones.
 proc twill_scan_stitch {} {
   set block [ord::get_db_block]
 
