@@ -62,10 +62,13 @@ module twill_engine #(
     logic [W-1:0] accept_im;
 
     logic         in_valid;
-    logic [1:0]   in_pass;
     logic [7:0]   in_position;
+    logic [7:0]   accept_position;
     logic [W-1:0] in_re;
     logic [W-1:0] in_im;
+    logic         data_valid;
+    logic [1:0]   data_pass;
+    logic [7:0]   data_position;
 
     // stage inputs, index 1..8, and stage outputs
     logic         stage_in_valid [1:STAGES];
@@ -108,6 +111,7 @@ module twill_engine #(
     // input select, the inverse pass is conjugated on entry
     assign accept = apply_valid | decision_valid | window_valid;
     assign pass_start = !in_valid || (in_position == 8'd255);
+    assign accept_position = pass_start ? 8'd0 : in_position + 8'd1;
 
     always_comb begin
         accept_pass = PASS_A;
@@ -127,13 +131,11 @@ module twill_engine #(
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
-            in_pass <= PASS_C;
             in_position <= 8'd0;
         end else begin
             in_valid <= accept;
             if (accept) begin
-                in_pass <= accept_pass;
-                in_position <= pass_start ? 8'd0 : in_position + 8'd1;
+                in_position <= accept_position;
             end
         end
     end
@@ -150,10 +152,13 @@ module twill_engine #(
         end
     end
 
-    // stage inputs: the input register, then each stage's or twiddle's output
-    assign stage_in_valid[1] = in_valid;
-    assign stage_in_pass[1] = in_pass;
-    assign stage_in_position[1] = in_position;
+    // Stage inputs: the input register, then each stage's or twiddle's output. The
+    // tags run a cycle ahead of the data (see twill_engine_stage), so stage 1 takes
+    // the tags of the sample accepted in this cycle and the output register delays
+    // them once more.
+    assign stage_in_valid[1] = accept;
+    assign stage_in_pass[1] = accept_pass;
+    assign stage_in_position[1] = accept_position;
     assign stage_in_re[1] = in_re;
     assign stage_in_im[1] = in_im;
 
@@ -288,19 +293,25 @@ module twill_engine #(
     // output register, the inverse pass is conjugated on exit
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
+            data_valid <= 1'b0;
+            data_pass <= PASS_C;
+            data_position <= 8'd0;
             out_valid <= 1'b0;
             out_pass <= PASS_C;
             out_position <= 8'd0;
         end else begin
-            out_valid <= stage_out_valid[STAGES];
-            out_pass <= stage_out_pass[STAGES];
-            out_position <= stage_out_position[STAGES];
+            data_valid <= stage_out_valid[STAGES];
+            data_pass <= stage_out_pass[STAGES];
+            data_position <= stage_out_position[STAGES];
+            out_valid <= data_valid;
+            out_pass <= data_pass;
+            out_position <= data_position;
         end
     end
 
     always_ff @(posedge engine_clk) begin
         out_re <= stage_out_re[STAGES];
-        out_im <= (stage_out_pass[STAGES] == PASS_C) ? negate(stage_out_im[STAGES]) : stage_out_im[STAGES];
+        out_im <= (data_pass == PASS_C) ? negate(stage_out_im[STAGES]) : stage_out_im[STAGES];
     end
 
 endmodule

@@ -33,6 +33,9 @@ module twill_engine_stage #(
     localparam logic signed [W:0] MINIMUM = -MAXIMUM - (W + 1)'(1);
 
     logic                butterfly;
+    logic                rotate;
+    logic                data_butterfly;
+    logic                data_rotate;
     logic                run_start;
     logic                draining;
     logic [7:0]          drain_position;
@@ -83,31 +86,53 @@ module twill_engine_stage #(
         return saturate(rounded[W+1:1]);
     endfunction
 
-    assign a_re = delay_read_re;
-    assign a_im = delay_read_im;
-    assign b_re = in_re;
-    assign b_im = in_im;
+    // The sample tags run one cycle ahead of the data: in_* tags describe the sample
+    // that reaches in_re and in_im in the next cycle, and out_* tags the sample in
+    // out_re and out_im in the next cycle. The data path takes its selects from
+    // registers, and a twiddle table can be read a cycle before its multiplier.
 
     // butterfly on the later partner, pass-through otherwise
     assign butterfly = in_valid & in_position[PARTNER_BIT];
     assign run_start = butterfly & ((in_position & BLOCK_MASK) == 8'd0);
+
+    // odd stages apply -j to the last quarter
+    generate
+        if (ODD) begin : g_rotate
+            assign rotate = in_position[PARTNER_BIT - 1];
+        end else begin : g_no_rotate
+            assign rotate = 1'b0;
+        end
+    endgenerate
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_butterfly <= 1'b0;
+            data_rotate <= 1'b0;
+        end else begin
+            data_butterfly <= butterfly;
+            data_rotate <= rotate;
+        end
+    end
+
+    assign a_re = delay_read_re;
+    assign a_im = delay_read_im;
+    assign b_re = in_re;
+    assign b_im = in_im;
 
     assign sum_re = a_re + b_re;
     assign sum_im = a_im + b_im;
     assign difference_re = a_re - b_re;
     assign difference_im = a_im - b_im;
 
-    // odd stages saturate and apply -j to the last quarter, even stages halve
+    // odd stages saturate, even stages halve
     generate
         if (ODD) begin : g_odd
-            logic              rotate;
             logic signed [W:0] reverse_re;
-            assign rotate = in_position[PARTNER_BIT - 1];
             assign reverse_re = b_re - a_re;
             assign result_sum_re = saturate(sum_re);
             assign result_sum_im = saturate(sum_im);
-            assign result_difference_re = rotate ? saturate(difference_im) : saturate(difference_re);
-            assign result_difference_im = rotate ? saturate_symmetric(reverse_re) : saturate(difference_im);
+            assign result_difference_re = data_rotate ? saturate(difference_im) : saturate(difference_re);
+            assign result_difference_im = data_rotate ? saturate_symmetric(reverse_re) : saturate(difference_im);
         end else begin : g_even
             assign result_sum_re = halve(sum_re);
             assign result_sum_im = halve(sum_im);
@@ -116,8 +141,8 @@ module twill_engine_stage #(
         end
     endgenerate
 
-    assign delay_write_re = butterfly ? result_difference_re : b_re;
-    assign delay_write_im = butterfly ? result_difference_im : b_im;
+    assign delay_write_re = data_butterfly ? result_difference_re : b_re;
+    assign delay_write_im = data_butterfly ? result_difference_im : b_im;
 
     // Differences leave the delay line exactly DELAY cycles after their butterfly.
     // Their tags are rebuilt from the start of the butterfly run instead of being
@@ -161,8 +186,8 @@ module twill_engine_stage #(
     end
 
     always_ff @(posedge clk) begin
-        out_re <= butterfly ? result_sum_re : a_re;
-        out_im <= butterfly ? result_sum_im : a_im;
+        out_re <= data_butterfly ? result_sum_re : a_re;
+        out_im <= data_butterfly ? result_sum_im : a_im;
     end
 
     // a new run can only start once the previous one has drained

@@ -11,15 +11,17 @@ module twill_twiddle_multiplier #(
 );
 
     // re' = re c' + im s' and im' = im c' - re s' for a signed twiddle c' - js'.
-    // The first stage reduces the Booth partial products of each sum to KEPT rows,
-    // the second adds them and rounds and saturates, so that neither stage holds
-    // more than one carry-propagate adder.
+    // The first stage reduces the Booth partial products of each sum to KEPT rows in
+    // carry-save form, the second takes them to two rows, adds them, rounds and
+    // saturates, so that neither stage holds more than one carry-propagate adder.
+    // Every sum is below 2^(W-1) (|c'| + |s'|) < 2^(W+14) in magnitude, so W+15 bits
+    // hold it.
     localparam int W = ENGINE_WIDTH;
     localparam int DIGITS = 8;
     localparam int SHIFT = 14;
     localparam int SUM_WIDTH = W + 15;
     localparam int ROWS = 2 * DIGITS + 3;
-    localparam int KEPT = 2;
+    localparam int KEPT = 3;
 
     typedef logic [SUM_WIDTH-1:0] row_t;
     typedef row_t [ROWS-1:0] rows_t;
@@ -130,7 +132,7 @@ module twill_twiddle_multiplier #(
         end
     end
 
-    // stage 2: one carry-propagate adder, then round and saturate
+    // stage 2: two rows, one carry-propagate adder, then round and saturate
     always_comb begin
         re_merged = '0;
         im_merged = '0;

@@ -24,9 +24,8 @@ module twill_twiddle_stage #(
     logic [7:0]  index;
     logic [1:0]  factor;
     logic [7:0]  index_product;
+    logic [7:0]  next_exponent;
     logic [7:0]  exponent;
-    logic [14:0] rom_cosine;
-    logic [14:0] rom_sine;
     logic [23:0] rom_cosine_digits;
     logic [23:0] rom_sine_digits;
     logic [23:0] turned_cosine_digits;
@@ -36,21 +35,6 @@ module twill_twiddle_stage #(
     logic        valid_1;
     logic [1:0]  pass_1;
     logic [7:0]  position_1;
-
-    // radix-4 Booth digits {negative, two, one} of a 15-bit unsigned value, eight digits
-    function automatic logic [23:0] booth_digits(input logic [14:0] value);
-        logic [16:0] bits;
-        logic [23:0] digits;
-        bits = {2'b00, value} << 1;
-        for (int digit = 0; digit < 8; digit++) begin
-            logic [2:0] group;
-            group = bits[2 * digit +: 3];
-            digits[3 * digit] = group[0] ^ group[1];
-            digits[3 * digit + 1] = (group == 3'b011) || (group == 3'b100);
-            digits[3 * digit + 2] = group[2] && !(group[1] && group[0]);
-        end
-        return digits;
-    endfunction
 
     // the negated value has every digit negated
     function automatic logic [23:0] negate_digits(input logic [23:0] digits);
@@ -62,20 +46,28 @@ module twill_twiddle_stage #(
         return negated;
     endfunction
 
-    // exponent of the sample the stage output register takes next
+    // The exponent is registered with the stage's output tags, so the table and the
+    // quadrant have a cycle of their own before the sample reaches the stage's output
+    // register. The register is reset like the tags: synthesis would otherwise merge
+    // it into the table as a registered read and move it behind the table.
     assign index = 8'(next_position[LOW-1:0]);
     assign factor = {next_position[LOW], next_position[LOW + 1]};
     assign index_product = (factor[0] ? index : 8'd0) + (factor[1] ? {index[6:0], 1'b0} : 8'd0);
-    assign exponent = index_product << SCALE_SHIFT;
+    assign next_exponent = index_product << SCALE_SHIFT;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exponent <= 8'd0;
+        end else begin
+            exponent <= next_exponent;
+        end
+    end
 
     twill_twiddle_rom u_rom (
-        .index  (exponent[5:0]),
-        .cosine (rom_cosine),
-        .sine   (rom_sine)
+        .index         (exponent[5:0]),
+        .cosine_digits (rom_cosine_digits),
+        .sine_digits   (rom_sine_digits)
     );
-
-    assign rom_cosine_digits = booth_digits(rom_cosine);
-    assign rom_sine_digits = booth_digits(rom_sine);
 
     // Quadrant q multiplies the first-quadrant twiddle c - js by (-j)^q, which gives
     // c' - js' with (c', s') = (c, s), (-s, c), (-c, -s) or (s, -c), so the multiplier
