@@ -70,6 +70,7 @@ module twill_twiddle_multiplier #(
         logic [W:0] double;
         logic [W:0] field;
         logic [2:0] digit_bits;
+        row_t       sign_row;
         rows = '0;
         for (int product = 0; product < 2; product++) begin
             single = product == 0 ? {first_data[W-1], first_data} : {second_data[W-1], second_data};
@@ -80,7 +81,10 @@ module twill_twiddle_multiplier #(
                 field = field ^ {(W + 1){digit_bits[2]}};
                 field[W] = !field[W];
                 rows[product * DIGITS + digit] = row_t'(field) << (2 * digit);
-                rows[2 * DIGITS + product][2 * digit] = digit_bits[2];
+                // a whole-row copy, because Icarus takes no variable row index on a bit select
+                sign_row = rows[2 * DIGITS + product];
+                sign_row[2 * digit] = digit_bits[2];
+                rows[2 * DIGITS + product] = sign_row;
             end
         end
         rows[ROWS - 1] = constant_row();
