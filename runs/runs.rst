@@ -16,6 +16,8 @@ r2     placement         -1.635    -202.3     -0.685      0         n/a    1.94 
 r3     placement         -1.899    -186.3     -0.678      0         n/a    1.94      place_r3.rst
 r3     clock tree        -1.543    -140.2     0.050       0         n/a    2.02      cts_r3.rst
 r4     placement         +0.386    0.0        -0.698      0         n/a    1.90      place_r4.rst
+r5     placement         +0.313    0.0        -0.669      0         n/a    1.91      cts_r5.rst
+r5     clock tree        +0.002    0.0        0.051       0         n/a    2.00      cts_r5.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
 Run r0 placed the committed top with stand-ins for the units that had not landed, to bring up the macro rows, pins,
