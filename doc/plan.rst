@@ -551,8 +551,10 @@ Floorplan
 ---------
 
 The outline is a rectangle about twice as long west to east as it is tall, at a starting utilization of 53%, fixed at
-RTL freeze from the trial synthesis. With the first area estimate of about 0.45 mm² of cells and 0.77 mm² of macros it
-is about 2,150 by 1,070 um (an estimate). The boundary buffers above add about 0.12 mm² to that cell estimate.
+RTL freeze from the trial synthesis. The first estimate, 0.45 mm² of cells and 0.77 mm² of macros, gave about 2,150 by
+1,070 um. The full-size synthesis of placement run r2 (*Twill-FDE runs*, run r2) has 1.735 mm² of cells and macros
+after the scan swap, so the core is 2,560.32 by 1,281.42 um and the die, with its 10 um margin for the power ring,
+2,580.48 by 1,304.10 um. Placement run r4 reaches 58% utilization on it.
 
 The macros are horizontal strips with their pins on one long edge, and they block Metal1 to Metal4. Metal5 runs east to
 west, so a signal crosses a strip only in that direction, and nothing crosses a strip north to south.
@@ -590,8 +592,9 @@ rows, pins facing the logic:
   all. The tap unit occupies the band between the middle and south rows.
 
 At the estimated outline the north row has 1.5 um to spare before any edge spacing and the south row overflows by 89 um.
-The trial outline decides the arrangement. Where a row does not fit, a strip is turned upright at the west end with its
-pins facing east, where Metal5 still carries the symbol bus over it. No strip blocks the middle or southern third of the
+The trial outline decides the arrangement. At 2,560 um every row lies flat, and the south row ends about 320 um short
+of the east edge, clear of its southern third. Had a row not fitted, a strip would have been turned upright at the west
+end with its pins facing east, where Metal5 still carries the symbol bus over it. No strip blocks the middle or southern third of the
 east edge, which the output bus needs in the two revisions. Channels where pins face pins are at least 40 um wide.
 Engine-to-tap traffic crosses the middle row through its gaps and ends, and the congestion is expected there and on the
 engine's output-to-input path. Macro placement, channels and blockages are scripts that find objects by query, and they
