@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/twill_fde.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: checks scan-flush scan-flush-break clock-report port-registers ci bench mutants fourstate model vectors synth floorplan place cts route final views signoff early check-floorplan clean
+.PHONY: checks scan-flush scan-flush-break clock-report port-registers ci bench mutants fourstate model vectors synth floorplan place cts route final signoff early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench mutants fourstate place early check-floorplan
@@ -22,7 +22,7 @@ vectors:
 model:
 	python3 model/study.py
 
-synth floorplan place cts route final views:
+synth floorplan place cts route final:
 	$(FLOW) $@
 
 early: place

@@ -37,3 +37,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizers"
+
+# The specification budgets the symbol, output and ring ports; the scan ports and every port's driver and load take
+# the project's own figures, which the constraints use as well.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
