@@ -4,11 +4,14 @@ Twill-FDE design review
 The plan of Twill-FDE was reviewed against its requirements by working concrete cases through the schedule, the
 memories, the crossings, the floorplan and the clock plan. Each item below gives the failing case, its severity, the fix
 now in the *Twill-FDE specification* and the *Twill-FDE interface specification* or the reason for none, and the test or
-run that covers it. A test or run marked *planned* does not exist yet and covers nothing until it runs.
+run that covers it, with its outcome. A test or run marked *planned* does not exist yet and covers nothing until it
+runs.
 
-The bench tests are those of the *Twill-FDE specification*, section *Verification*, and the RTL's assertions (one access
-per cycle on each single-port macro and each port of a 2P macro, at most one valid engine input per cycle) are active in
-every bench run. The reference model's schedule report is run with ``python3 -m twill_model.schedule`` in ``model/``.
+Bench runs are named by their arguments and are the runs of the *Twill-FDE specification*, section *Verification*.
+All ten pass on the current RTL, and the RTL's assertions (one access per cycle on each single-port macro and each port
+of a 2P macro, at most one valid engine input per cycle) are on in every one of them from the first reset. The
+reference model's schedule report is run with ``python3 -m twill_model.schedule`` and its convergence study with
+``python3 study.py``, both in ``model/``. Layout runs are those of ``runs/runs.rst``.
 
 
 Plan review
@@ -16,7 +19,7 @@ Plan review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 28
 
    * - Item
      - Failing case
@@ -30,16 +33,17 @@ Plan review
      - high
      - None within one engine and the planned schedule. The requirement stays as stated and the figure stands as an
        open item with this cause. S1 records the alternative examined since.
-     - ``+test=workload``, lines ``latency_cycles`` and ``latency_spread_cycles`` (planned). Reference model schedule
-       report, ``model/twill_model/schedule.py``, run: 1,540 cycles for the planned schedule.
+     - ``+test=workload +case=multipath``, run and passed its checks. Its ``latency_cycles`` line gives the figure
+       above, over the bound, and ``latency_spread_cycles`` is 0. Reference model schedule report, run: the same
+       figure for the planned schedule.
    * - R2
      - With L = 16, s = 17 and T = 12 the loop bound 2L + s + T of at most 63 holds, yet B(m) still holds the engine
        input in the cycles where A(m + 2) starts.
      - medium
      - Second bound L + s of at most 31. The schedule fixes L = 16 and s = 8 (B starts at phase 377), which leaves
        seven idle cycles before pass A.
-     - Reference model schedule report, run: no cycle in which two passes share the engine. Engine input assertion in
-       every bench run (planned).
+     - Reference model schedule report, run: no cycle in which two passes share the engine. Engine input assertion
+       in all ten bench runs, run and passed.
    * - R3
      - At the period boundary C(m + 1)'s first reads meet the update's last reads on port B of both tap macros, the
        update's reads meet the apply's writes on ``u_eq_spectrum``, and B(m)'s last writes meet C(m + 1)'s reads on
@@ -48,16 +52,20 @@ Plan review
      - The operands of the last 16 update positions are prefetched into a 16-entry flop buffer in phases 300 to 600,
        and X_m of those positions stays in a second 16-entry buffer for the apply. Every port's use by phase is
        tabulated in the specification.
-     - Reference model schedule report, run: no double-booked port and no data hazard. SRAM port assertions in every
-       bench run (planned).
+     - Reference model schedule report, run: no double-booked port and no data hazard. SRAM port assertions in all
+       ten bench runs, run and passed.
    * - R4
      - After a core reset C(0) reads X_(-1) and pass A reads the old half of window 0, neither ever written. The
        unknown value spreads over every bin and into the taps, so no output after a reset can be checked.
      - high
      - The first-block flag forces X_(-1) and the old half of window 0 to zero and holds the first update. Taps are
        written in period -1 (S3), and streams across a period boundary keep their own period's flags (P1).
-     - ``+test=reset_min`` from power-up, four-state reset simulation, netlist runs with random memory contents (all
-       planned).
+     - ``+test=reset_min +seed=1 +case=identity`` and ``+test=reset_min +seed=2 +case=qam4``, both resets at
+       their minimum from power-up, run and passed, and passed again with flops and memories starting at all ones
+       and at random values (``+verilator+rand+reset+1`` and ``+2``). Four-state
+       simulation ``tb/fourstate/run.sh``, run and passed: no unknown control output, and no unknown output data with
+       its valid high, after reads of never-written words. It fails with ``+unknown_reset``, as it must. Netlist runs
+       with random memory contents (planned).
    * - R5
      - Pass A read block m + 2's last sample at phase 895, while a symbol sampled in that cycle is readable only from
        897. A late or missing strobe gave a stale sample in every later block.
@@ -65,7 +73,8 @@ Plan review
      - The start-up offset places the last slot's write one cycle before its read, and the slot closes three cycles
        after its nominal cycle. Strobes take the nearest slot (S4), which replaces the plan's allowance of 14 cycles
        of lateness.
-     - ``+test=strobes`` (planned).
+     - ``+test=strobes +case=missing``, with the last slot of four blocks at its window edges and the other strobes
+       moved at random by up to 3 cycles, run and passed.
    * - R6
      - With a toggle handshake, a ring reset after one transfer (request and acknowledge both 1) clears the request,
        the core sees a change and applies the ring's reset values. The outcome depends on the toggle parity.
@@ -73,56 +82,65 @@ Plan review
      - Four-phase handshake, idle at reset, capture on the synchronized rising edge of the request. Bundle valid
        flags (S6), bundle registers without reset (S5), and the ring registers reload from the core after a ring
        reset.
-     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_min``, ``+test=reset_sweep`` (planned).
+     - ``+test=reset_ring +case=qam4``, ``+test=reset_core +case=multipath``, both ``+test=reset_min`` runs and
+       ``+test=reset_sweep +case=identity``, run and passed.
    * - R7
      - A tap reset written as 1 then 0, 0.4 us apart, straddles a block boundary about 6% of the time and is lost,
        because configuration applies only at block boundaries.
      - medium
      - Tap reset is an event: the write sets a request that the core answers through status once the taps are
        rewritten.
-     - ``+test=config``, tap reset written as 1 then 0 at once (planned).
+     - ``+test=config +case=multipath``, tap reset written as 1 then 0 at once, run and passed.
    * - R8
      - A node leaving reset after the first byte of a frame takes a later byte as a hop count and can write a wrong
        register here or in the other equalizer.
      - medium
      - Frames are separated by an idle cycle, and after a ring reset the node acts on bytes only after it has sampled
        an idle cycle.
-     - ``+test=reset_ring``, released in each byte of a frame (planned).
+     - ``+test=reset_ring +case=qam4``, released in each byte of a write frame and in the idle cycle after it, run
+       and passed.
    * - R9
      - A 16-bit MSE read byte by byte while a new snapshot lands reads 0x01FF for a step from 0x00FF to 0x0100.
      - medium
      - Reading MSE_LOW copies the high byte into the MSE_HIGH holding register.
-     - ``+test=ring``, MSE_LOW read swept across the arrival of a snapshot (planned).
+     - ``+test=ring``, MSE_LOW read swept across the arrival of 24 snapshots and MSE_HIGH checked against the held
+       byte, run and passed.
    * - R10
      - The north row's three 2P strips fill 2,108.5 of about 2,150 um, the centre of the north edge lies over
        ``u_delay128``, and no signal crosses a strip north to south.
      - medium
      - The delay lines abut, and a gap of about 40 um west of ``u_delay128`` carries the north pins, the clock trunk
        and the ring's wiring.
-     - Floorplan run with its pin-side and gap check, global-route congestion map (planned).
+     - ``scripts/check_floorplan.py`` on the placement of run r5, run and passed, pin sides and the pin gap's
+       keep-out included. Global route of runs r1 to r5 without overflow, RUDY maps in ``runs/place_r2.rst`` and
+       ``runs/place_r4.rst``.
    * - R11
      - The strips total 5,916 um against three rows of about 2,150 um. The south row overflows by 89 um, and the
        north row with its gap has 1.5 um left before any edge spacing.
      - medium
      - The trial outline decides the arrangement. A strip may stand upright at the west end, and none may block the
        middle or southern third of the east edge.
-     - Floorplan run at the trial outline, placement and global-route reports, placement check in CI of pin sides,
-       keep-outs and macro orientation (planned).
+     - Runs r2 to r5 at the trial outline, placement and global-route reports in ``runs/``.
+       ``scripts/check_floorplan.py`` (``make check-floorplan``) on run r5's placement, run and passed: macro
+       orientation and overlap, pin sides, keep-outs, channels and utilization. A check of every commit in CI
+       (planned).
    * - R12
      - The error spectrum includes the discarded half of the window. On a 20 dB notch channel the taps settle 4.6 to
        7.4 dB above the least-squares floor, whatever the step (an estimate from a numerical study).
      - medium
      - None within three passes, since no transform is free for the error, and the structure is the requirements'.
        The reference model measures the floor and the specification states it.
-     - Reference model convergence study on the test channels, ``model/study.py`` (planned). The settled MSE is to be
-       measured there.
+     - Reference model convergence study, run. On the notch channel the settled MSE lies 2.66 dB above the
+       least-squares floor with feedback and 2.03 dB without, where the floor assumes a peak tap gain of 6.3 that
+       the 16-bit taps cannot hold.
    * - R13
      - Feedback from the previous block acts only on outputs within the channel's post-cursor span of the block
        start. On a one-symbol echo only output 0 gains, and the gain found was 0.0 dB.
      - low
      - None within the requirements, which fix the feedback on the previous block's decisions. The reference model
        reports the feedback gain.
-     - Reference model convergence study, with and without feedback (planned).
+     - Reference model convergence study with and without feedback, run. The feedback gain lies between -0.63 and
+       +0.00 dB on the four test channels.
 
 
 Second review
@@ -130,7 +148,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 28
 
    * - Item
      - Failing case
@@ -148,41 +166,47 @@ Second review
      - high
      - Still open. The latency limit stays unmet with the planned schedule. The exact figure of the alternative and
        its first double-booked cycle are in the model's schedule report.
-     - Reference model schedule report, ``model/twill_model/schedule.py``, run.
+     - Reference model schedule report, run. The alternative gives 1,163 cycles rather than the claimed figure, and
+       double-books the port of ``u_dec_spectrum`` and port B of both tap macros from phase 889 of period 0.
    * - S2
      - The ECO's output budget of 3.6 ns leaves 3.45 ns for the insertion delay to the output port registers, their
        clock-to-output and the wire to the southern third. A base tree built to its 2.7 ns limit leaves 0.75 ns for
        the last two, and the frozen tree cannot be changed in the ECO.
      - high
      - The base tree caps the slow-corner insertion delay to the output port registers at about 2.1 ns, and they are
-       timed at their ECO sites before the freeze. The rule is in the specification's clock section. Not built yet.
-     - Clock-tree run of the base revision and a timing run of the port registers at their ECO sites (planned).
+       timed at their ECO sites before the freeze. The rule is in the specification's clock section. Not met yet.
+     - Clock tree of run r5, measured by ``scripts/clock_report.tcl``, failed. At the slow corner its longest
+       insertion delay is 3.90 ns and lies at the output port registers, and its skew is 0.82 ns, so neither the
+       cap nor the tree's own bounds are met. A timing run of the port registers at their ECO sites (planned).
    * - S3
      - After a core reset the taps hold the previous run's values, or none after power-up, and the first update is
        held, so C(0) multiplies by taps that were never written.
      - high
      - Fixed. After every core reset period -1 runs the tap-initialisation stream over all 256 bins.
-     - ``+test=reset_core``, ``+test=reset_min`` (planned).
+     - ``+test=reset_core +case=multipath`` and both ``+test=reset_min`` runs, every output after each core reset
+       compared, run and passed.
    * - S4
      - With symbols counted by strobes, one lost strobe moves every later symbol of the block one slot early, and the
        error carries into the next blocks' windows.
      - high
      - Fixed. Each strobe takes the nearest slot, and an empty slot is written as zero and sets ``symbol_missing``.
-     - ``+test=strobes`` (planned).
+     - ``+test=strobes +case=missing``, missing and doubled strobes with the sticky flags and their clearing, run and
+       passed.
    * - S5
      - A ring reset during a configuration transfer resets the ring's bundle register while the core captures it, so
        the core takes a mix of old and reset fields.
      - high
      - Fixed. The bundle registers have no reset and load only while the request and the synchronized acknowledge
        are both low.
-     - ``+test=reset_ring``, ``+test=reset_sweep`` (planned).
+     - ``+test=reset_ring +case=qam4``, minimum ring reset at every cycle of a status transfer, and
+       ``+test=reset_sweep +case=identity``, run and passed.
    * - S6
      - After both resets each side is told to load its configuration from the other, so the ring reloads the core's
        reset values or the core takes the ring's before either holds a real configuration.
      - high
      - Fixed. Each bundle carries a valid flag, both sides use the reset values while neither is valid, and a host
        write wins over a reload.
-     - ``+test=reset_min``, ``+test=reset_sweep`` (planned).
+     - Both ``+test=reset_min`` runs and ``+test=reset_sweep +case=identity``, run and passed.
 
 
 Specification review
@@ -192,7 +216,7 @@ These cases were found while the specification was written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 28
 
    * - Item
      - Failing case
@@ -208,7 +232,8 @@ These cases were found while the specification was written.
        block's update.
      - high
      - Fixed. Each stream latches its own period's enables, flags, parity and configuration when it starts.
-     - ``+test=workload`` (block 0 compared bit for bit), ``+test=config`` (planned).
+     - ``+test=workload +case=multipath``, block 0 compared bit for bit with the model's vectors, and
+       ``+test=config +case=multipath``, with writes just before and just after a period start, run and passed.
    * - P2
      - The ring clears an event request when a status bundle shows done = 1, and the core clears done only after it
        sees the request low. A host that writes tap_reset again within about 1 us after CONTROL[1] reads 0 (three
@@ -217,7 +242,8 @@ These cases were found while the specification was written.
      - medium
      - Fixed. The ring passes a request to the core only while the latest status shows done = 0 and clears it only on
        done = 1 after passing it.
-     - A tap reset repeated right after the previous one completes, to be added to ``+test=config`` (planned).
+     - A tap reset repeated right after the previous one completes, to be added to ``+test=config`` (planned). The
+       run of ``+test=config`` repeats a tap reset no sooner than three periods after the last.
    * - P3
      - The core runs with ORDER = 4 and STEP_FF = 2. After a ring reset alone the host writes STEP_FF = 3 in the
        first frame the node accepts, before the first status bundle has arrived. The write sets
@@ -227,7 +253,8 @@ These cases were found while the specification was written.
      - The interface specification forbids configuration writes in the reload window, 16 ``ring_clk`` cycles after
        the release, and states the outcome of one. A hardware fix would reload every field not written since the
        reset.
-     - ``+test=reset_ring`` for writes after the reload window. A write inside it is not tested yet (planned).
+     - ``+test=reset_sweep +case=identity`` and both ``+test=reset_min`` runs for writes after the reload window,
+       run and passed. A write inside it (planned).
    * - P4
      - The status bundle carries the core's active configuration. A write that the core has taken as pending in phase
        100 of a period, followed by a ring reset alone in phase 500 of the same period, reloads the older active

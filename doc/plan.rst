@@ -650,63 +650,127 @@ Verification
 ------------
 
 The reference model gives, for each test case, the expected outputs and MSE snapshots, and a schedule report of the
-planned schedule and of the alternatives examined. The self-checking testbench is written from this specification and
-the interface specification and drives the pins only. The SRAM port assertions are active in every run.
+planned schedule and of the alternatives examined. The self-checking testbench, ``tb/twill_fde_tb.sv``, is written from
+this specification and the interface specification and drives the pins only. It compares every output and every MSE
+snapshot with its own reference, which must agree with the case's vectors wherever a run plays a case at the case's
+configuration. The RTL's assertions are on from the first reset in every run, and a failing assertion stops the run.
+
+The sign-off bench step (``signoff run signoff/twill_fde.toml --only lock,design,bench``) builds the bench with
+Verilator and runs the ten runs below, named by their arguments. All ten pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 56 18
 
-   * - Test
+   * - Run
      - Content and checks
-   * - ``+test=workload``
-     - a case's symbols with nominal strobes, every output and MSE compared, throughput and latency figures printed,
-       and the activity for power written
-   * - ``+test=reference``
-     - the bench's own reference against the case vectors
-   * - ``+test=strobes``
-     - early, late, missing and doubled strobes, the last slot of a block at its window edges, sticky flags and their
-       clearing
-   * - ``+test=qam1024``
-     - 1024-QAM at full scale, saturating symbols and the slicer's corner points
+     - Outputs checked
+   * - ``+test=workload +case=multipath``
+     - the case's symbols with nominal strobes, every output and MSE against the case's vectors, and the throughput
+       and latency figures printed
+     - 2,048 in 16 blocks
    * - ``+test=ring``
-     - register map, access types, unused addresses, forwarding, back-to-back frames, events and MSE reads swept
-       across the arrival of a snapshot
-   * - ``+test=config``
-     - configuration written in the middle of a block, each block checked against a single configuration, and tap
-       reset as a short write
-   * - ``+test=reset_core``
-     - core reset alone in mid-traffic, at several points of the schedule, with a strobe in the first cycle after it
-   * - ``+test=reset_ring``
-     - ring reset alone in mid-traffic, released in each byte of a frame, a frame in the first cycle after it, and
-       the minimum length at every cycle of a status transfer
-   * - ``+test=reset_min``
-     - minimum-length resets alone and together at random points, and both from power-up
-   * - ``+test=reset_sweep``
-     - each reset alone and both together at every cycle of a transfer between the clocks
+     - reset values of all 128 addresses, frames for other nodes forwarded without effect, back-to-back reads, field
+       widths, a read right after a write, bursts of other than three bytes abandoned, writes to read-only and
+       unused addresses ignored, clear_status, and MSE_LOW reads swept across the arrival of 24 snapshots with
+       MSE_HIGH held
+     - 3,200 in 25 blocks
+   * - ``+test=strobes +case=missing``
+     - strobes moved at random by up to 3 cycles, the last slot of a block at its window edges, missing and doubled
+       strobes, sticky flags and their clearing
+     - 896 in 7 blocks
+   * - ``+test=qam1024 +case=identity``
+     - the case's blocks, then 1024-QAM at full scale, the slicer's corner points, out-of-grid extremes and constant
+       blocks that saturate the first stages, with every block's MSE
+     - 1,024 in 8 blocks
+   * - ``+test=config +case=multipath``
+     - order, steps, freeze and cursor written in the middle of a block and just before and after a period start,
+       each block checked against a single configuration, and tap reset before the first symbol, while frozen, as a
+       short write and merged with a second request
+     - 1,664 in 13 blocks
+   * - ``+test=reset_core +case=multipath``
+     - core reset alone in mid-traffic at three points of the schedule, one with strobes at the first three edges
+       after it, and the registers, MSE and STATUS after it
+     - 1,205 in 9 blocks
+   * - ``+test=reset_ring +case=qam4``
+     - ring reset alone in mid-traffic, released in each byte of a frame and in the idle cycle after it, a frame in
+       the first cycle after it, the minimum length at every cycle of a status transfer, and the reload each time
+     - 1,792 in 14 blocks
+   * - ``+test=reset_min +seed=1 +case=identity``
+     - both resets at their minimum from power-up, then minimum resets alone and together at random points under
+       traffic with jittered and missing strobes
+     - 896 in 7 blocks
+   * - ``+test=reset_min +seed=2 +case=qam4``
+     - the same with another seed and case
+     - 1,024 in 8 blocks
+   * - ``+test=reset_sweep +case=identity``
+     - core reset at each of 48 ``clk`` cycles after a configuration write, ring reset at each of 12 ``ring_clk``
+       cycles after the core took one, and both together at 12 points after a write, with the configuration checked
+       after each, then full function
+     - 384 in 3 blocks
+
+``+test=reference`` checks the bench's own reference against a case's vectors without the design. It is not among the
+bench runs, since every run above that plays a case at the case's configuration makes the same comparison. Both
+``+test=reset_min`` runs also pass with flops and memories starting at all ones and at random values
+(``+verilator+rand+reset+1`` and ``+2``), which the bench step does not set.
 
 The workload run prints these figures, which the limits bound:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 46 18
+   :widths: 30 40 12 18
 
    * - Line
      - Meaning
      - Bound
+     - Result
    * - ``FIGURE block_cycles N``
      - longest interval in ``clk`` cycles between the last outputs of two consecutive blocks
      - 896
+     - met
    * - ``FIGURE latency_cycles N``
      - longest interval from the edge that samples a block's last symbol to the edge on which its last output is
        valid
      - 1,100
+     - not met, the figure of the section *Sizes and margins*
    * - ``FIGURE latency_spread_cycles N``
      - longest minus shortest of those intervals
      - 0
+     - met
 
-A short four-state simulation (Icarus) checks that no control output is unknown after reset, and the netlist runs repeat
-the bench on the synthesized and routed netlists with random memory contents.
+The four-state simulation, ``tb/fourstate/run.sh`` (Icarus with the kit's memory and cell models), applies both resets
+from power-up, runs two blocks of traffic whose first outputs read never-written memory words, and then applies each
+reset alone and both together in mid-traffic. It fails on any unknown control output and reports unknown output data
+with its valid high. It passes with 512 outputs and 39 ring bytes and no unknown value of either kind, and it fails with
+``+unknown_reset``, which leaves ``rst_n`` unknown, as it must. The netlist runs, which repeat the bench on the
+synthesized and routed netlists with random memory contents, and writing the workload's activity for power are planned.
+
+The model's schedule report (``python3 -m twill_model.schedule`` in ``model/``) finds in the planned schedule no cycle
+in which two passes share the engine, no double-booked memory port and no data hazard. Its convergence study
+(``python3 study.py``) measures the settled MSE and the feedback gain on the test channels.
+
+The layout checks run on the flow's databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - Content
+     - Result
+   * - ``scripts/check_floorplan.py``
+     - macro sites, orientation and overlap, pin sides, channels, keep-outs, utilization, scan chains and their
+       clocks, clock gates, routing layers and supply grid
+     - pass on run r5's placement
+   * - ``scripts/clock_report.tcl``
+     - insertion delay and skew of each clock, and the insertion delay to the output port registers, against the
+       section *Clocks*
+     - fail on run r5's tree: 3.90 ns insertion, all of it at the output port registers, and 0.82 ns skew at the
+       slow corner
+   * - ``scripts/scan_flush.py``
+     - a pattern shifted through every chain of the placed netlist, which must return it at ``scan_out`` after the
+       chain's traced length
+     - pass on run r5's tree for all eight chains
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 
