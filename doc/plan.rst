@@ -51,11 +51,12 @@ The engine makes three passes per block period:
      - Z_m, giving the time-domain window of block m, of which the valid half is sliced
 
 Two properties follow from this structure, and the reference model reports both on its test channels. The error spectrum
-includes the discarded half of the window, so the taps settle away from the least-squares point. A numerical study on a
-20 dB notch channel put the floor 4.6 to 7.4 dB above that of an error taken on the valid half alone (an estimate). The
-feedback from the previous block reaches only the outputs within the channel's post-cursor span of the block start, so
-its gain is small on short channels. The settled MSE and the feedback gain on each test channel are to be measured by
-the reference model's convergence runs, which also fix the step-size defaults of the registers.
+includes the discarded half of the window, so the taps settle away from the least-squares point. On the 20 dB notch
+channel at 4-QAM the model (``python3 model/study.py``) settles 2.66 dB above the floor of an error taken on the valid
+half alone, or 2.03 dB without feedback; that floor needs a tap gain of 6.3, beyond the 16-bit taps' 4.0. The feedback
+from the previous block reaches only the outputs within the channel's post-cursor span of the block start, so its gain
+is small on short channels: between -0.63 and 0.00 dB on the four test channels. The same runs fixed the step-size
+defaults of the registers at step_ff = 3 and step_fb = 8.
 
 
 Units and memories
