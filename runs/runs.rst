@@ -18,6 +18,10 @@ r3     clock tree        -1.543    -140.2     0.050       0         n/a    2.02 
 r4     placement         +0.386    0.0        -0.698      0         n/a    1.90      place_r4.rst
 r5     placement         +0.313    0.0        -0.669      0         n/a    1.91      cts_r5.rst
 r5     clock tree        +0.002    0.0        0.051       0         n/a    2.00      cts_r5.rst
+r6     placement         +0.54     0.0        n/a         0         n/a    1.91      flow_r6.rst
+r6     clock tree        +0.002    0.0        0.051       0         n/a    2.00      flow_r6.rst
+r6     global route      -0.41     -1.70      n/a         0         n/a    2.02      flow_r6.rst
+r7     clock tree        +0.012    0.0        0.049       n/a       n/a    n/a       cts_r7.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
 Run r0 placed the committed top with stand-ins for the units that had not landed, to bring up the macro rows, pins,
