@@ -46,3 +46,20 @@ input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_crossing.acknowledge", "u_ring.u_config_crossing.request", "u_ring.u_status_crossing.acknowledge", "u_ring.u_status_crossing.request"]
+reason = "four-phase request and acknowledge of the configuration and status bundles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_crossing.bundle"]
+to = ["u_ring.u_config_crossing.receive_data"]
+reason = "the configuration bundle is held while the request is high and captured on the synchronized rising edge of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_crossing.bundle"]
+to = ["u_ring.u_status_crossing.receive_data"]
+reason = "the status bundle is held while the request is high and captured on the synchronized rising edge of the request"
