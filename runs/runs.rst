@@ -22,7 +22,7 @@ r6     placement         +0.54     0.0        n/a         0         n/a    1.91 
 r6     clock tree        +0.002    0.0        0.051       0         n/a    2.00      flow_r6.rst
 r6     global route      -0.41     -1.70      n/a         0         n/a    2.02      flow_r6.rst
 r6     detailed route    +0.22     0.0        71 viol.    0         0      2.02      flow_r6.rst
-r6     sign-off          -0.099    -0.250     -0.100      0         run    2.02      signoff_r6.rst
+r6     sign-off          -0.099    -0.250     -0.100      0         381    2.02      signoff_r6.rst
 r7     clock tree        +0.012    0.0        0.049       n/a       n/a    n/a       cts_r7.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 

@@ -44,8 +44,15 @@ placement, macros, grid  pass
 routing, antenna         pass
 power, ir                pass
 lvs                      pass
-drc                      see the run table
+drc                      fail: 381 markers, all where SRAM strips abut
 =======================  ==========================================================
+
+DRC found 358 markers in the main deck (M3.b 133, M3.a 124, M1.b 101) and 23 in the well deck (NBL.c, NBL.d,
+NW.b1). Every one lies on an edge where two SRAM strips abut: x = 486.72 and 903.36 in the south row, where
+``u_rx_spectrum0``, ``u_rx_spectrum1`` and ``u_ff_taps`` touch, 1606.56 between the two tap macros, and 1456.32
+between ``u_delay128`` and ``u_delay64`` in the north row. The macros' own edge shapes break the kit's spacing rules
+when two strips touch, so the macro rows need a gap between strips, including the pair that the plan abutted. The
+deck's extra rules had not finished when this record was written.
 
 The drop was computed with the block fed over all 34 TopMetal1 pin shapes of each rail. The specification assumes
 feed points only where the top's TopMetal2 straps cross, one pair every 200 um; the configuration does not give
