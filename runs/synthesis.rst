@@ -31,6 +31,6 @@ about 30,000 cells and the engine about 24,000. The reference model decides betw
     identity  (1024-QAM, SNR 40 dB)  settled MSE -39.4 dB, no symbol errors
     multipath (1024-QAM, SNR 40 dB)  settled MSE -39.4 dB, no symbol errors
 
-``ENGINE_WIDTH`` therefore stays at 14. The design is about twice the requirement's estimate, and within the planned
-size of 62,000 cells that the specification's limits carry (sign-off allows 1.5 times that in the synthesized
-netlist). Nothing was added to reach a size and no function was cut.
+``ENGINE_WIDTH`` therefore stays at 14. The design is about twice the requirement's estimate and 3% above the planned
+size of 62,000 cells that the specification's limits carry; sign-off allows 1.5 times that in the synthesized netlist,
+and its size check passes (sign-off r6). Nothing was added to reach a size and no function was cut.
