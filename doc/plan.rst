@@ -581,19 +581,21 @@ west, so a signal crosses a strip only in that direction, and nothing crosses a 
      - 2
      - 1,569.0
 
-The strips total 5,916.4 um against three rows of about 2,150 um and cover 0.767 mm². The first floorplan places three
-rows, pins facing the logic:
+The strips total 5,916.4 um against three rows of about 2,150 um and cover 0.767 mm². Strips side by side in a row
+stand 4.8 um apart, because their edge shapes break the kit's Metal1, Metal3 and well spacing rules where two strips
+touch (3.2 um between buried n-layers is the widest of those rules). The first floorplan places three rows, pins
+facing the logic:
 
 * The north row holds ``u_rx_window``, ``u_delay128`` and ``u_delay64``, pins facing south over the engine band.
-  ``u_delay128`` and ``u_delay64`` abut, and a gap of about 40 um between ``u_rx_window`` and ``u_delay128`` carries
-  the north pins, the clock trunk and the ring's wiring into the band. The three strips and the gap take 2,148.5 um.
+  A gap of about 40 um between ``u_rx_window`` and ``u_delay128`` carries the north pins, the clock trunk and the
+  ring's wiring into the band. The three strips and the gaps take 2,153.3 um.
 * The middle row holds ``u_eq_spectrum`` and ``u_dec_spectrum``, pins facing south. It stops short of both ends, which
   leaves a west column for the input stage and an east column for the slicer, the output stage and the output pins.
-* The south row holds ``u_ff_taps``, ``u_fb_taps`` and both receive-spectrum banks, pins facing north, 2,238.9 um in
+* The south row holds ``u_ff_taps``, ``u_fb_taps`` and both receive-spectrum banks, pins facing north, 2,253.3 um in
   all. The tap unit occupies the band between the middle and south rows.
 
 At the estimated outline the north row has 1.5 um to spare before any edge spacing and the south row overflows by 89 um.
-The trial outline decides the arrangement. At 2,560 um every row lies flat, and the south row ends about 320 um short
+The trial outline decides the arrangement. At 2,560 um every row lies flat, and the south row ends about 250 um short
 of the east edge, clear of its southern third. Had a row not fitted, a strip would have been turned upright at the west
 end with its pins facing east, where Metal5 still carries the symbol bus over it. No strip blocks the middle or southern third of the
 east edge, which the output bus needs in the two revisions. Channels where pins face pins are at least 40 um wide.

@@ -49,13 +49,17 @@ set middle_gap 60.0
 set west_channel 60.0
 set tap_share 0.5
 
+# strips side by side keep 4.8 um apart, since their edge shapes break the Metal1, Metal3 and well spacing rules
+# where two of them touch; the widest of those rules is 3.2 um between buried n-layers
+set strip_gap 4.8
+
 # north row, pins south over the engine band; the gap west of u_delay128 carries the north pins and the clock trunk
 set north_y [expr {$core_y + floor(($core_height - $dual_height) / $row_height) * $row_height}]
 set x [expr {$core_x}]
 twill_place u_rx_window $dual $x $north_y R0
 set x [expr {$core_x + [twill_snap [expr {$dual_width + $pin_gap}] $site_width]}]
 twill_place u_delay128 $dual $x $north_y R0
-set x [expr {$x + [twill_snap $dual_width $site_width]}]
+set x [expr {$x + [twill_snap [expr {$dual_width + $strip_gap}] $site_width]}]
 twill_place u_delay64 $dual $x $north_y R0
 if {$x + $dual_width > $core_x + $core_width + 1e-3} {
   utl::error FLW 902 "north row overruns the core by [expr {$x + $dual_width - $core_x - $core_width}] um"
@@ -75,11 +79,11 @@ twill_place u_dec_spectrum $wide $x $middle_y R0
 # southern third of the east edge
 set x [expr {$core_x + [twill_snap $west_channel $site_width]}]
 twill_place u_rx_spectrum0 $narrow $x $core_y MX
-set x [expr {$x + [twill_snap $narrow_width $site_width]}]
+set x [expr {$x + [twill_snap [expr {$narrow_width + $strip_gap}] $site_width]}]
 twill_place u_rx_spectrum1 $narrow $x $core_y MX
-set x [expr {$x + [twill_snap $narrow_width $site_width]}]
+set x [expr {$x + [twill_snap [expr {$narrow_width + $strip_gap}] $site_width]}]
 twill_place u_ff_taps $dual $x $core_y MX
-set x [expr {$x + [twill_snap $dual_width $site_width]}]
+set x [expr {$x + [twill_snap [expr {$dual_width + $strip_gap}] $site_width]}]
 twill_place u_fb_taps $dual $x $core_y MX
 if {$x + $dual_width > $core_x + $core_width - 200.0} {
   utl::error FLW 904 "south row reaches within 200 um of the east edge"

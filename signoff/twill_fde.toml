@@ -1,4 +1,4 @@
-include = "signoff/twill_fde.limits.toml"
+include = ["signoff/twill_fde.limits.toml", "signoff/twill_fde.feed.toml"]
 design = "design.json"
 patience = 4
 
