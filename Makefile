@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/twill_fde.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: checks scan-flush scan-flush-break clock-report port-registers ci bench mutants fourstate model vectors synth floorplan place cts route final signoff early check-floorplan clean
+.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final views feed-points signoff early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench mutants fourstate place early check-floorplan
@@ -32,10 +32,11 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py
 
 CHECK_DB ?= build/flow/final.odb
+FINAL_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/base/6_final.gds
 
 # the project's own layout checks beside sign-off; -k runs them all before reporting a failure
 checks: final
-	$(MAKE) -k --no-print-directory scan-flush scan-flush-break clock-report port-registers
+	$(MAKE) -k --no-print-directory scan-flush scan-flush-break clock-report port-registers utilization
 
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4
@@ -50,9 +51,30 @@ clock-report:
 port-registers:
 	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/port_registers.tcl
 
+utilization:
+	python3 scripts/check_floorplan.py $(CHECK_DB)
+
+# hand-off views: GDS, abstract, netlist and constraints, and Liberty and SPEF for each corner, one session a corner
+VIEWS := build/views
+views: final
+	mkdir -p $(VIEWS)
+	for corner in typ slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DB=$(CHECK_DB) VIEW_SDC=flow/twill_fde.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -threads $(JOBS) -no_splash -no_init -exit flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS)/twill_fde.gds
+
+# the drop analysis's feed points, regenerated only when the grid or the outline changes
+feed-points: floorplan
+	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
+
+# every check runs, and the target fails at the end if any did
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) -k --no-print-directory checks fourstate
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) -k --no-print-directory checks fourstate views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # clock tree: the kit's fanout limit of 8 binds the leaves, and a buffer every 300 um keeps the long branches short
 export CTS_CLUSTER_SIZE = 8

@@ -39,7 +39,11 @@ if {$twill_signoff} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without driving cells, because write_timing_model would count the
+# driver into every arc of the block.
+if {![info exists ::env(TWILL_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers

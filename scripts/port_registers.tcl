@@ -1,7 +1,7 @@
-# Port registers of the symbol interface: the out_* registers on clock leaves of their own and placed near the east
-# edge at the boundary of its middle and southern thirds, the sym_* inputs captured in the first register after the
-# pin, and the inputs timed at the slow corner against the later revision's 4.0 ns input budget. CHECK_DB names the
-# database (default build/flow/final.odb).
+# Port registers of the symbol interface: the out_* registers on clock leaves of their own, fed flop to flop by the
+# output stage's last registers, which lie near the east edge at the boundary of its middle and southern thirds, the
+# sym_* inputs captured in the first register after the pin, and the inputs timed at the slow corner against the
+# later revision's 4.0 ns input budget. CHECK_DB names the database (default build/flow/final.odb).
 #   openroad -no_splash -exit scripts/port_registers.tcl
 set root [file dirname [file dirname [file normalize [info script]]]]
 set database $root/build/flow/final.odb
@@ -85,6 +85,7 @@ proc centre {inst} {
 # output port registers: each drives its pin through buffers alone and takes the output stage's register flop to flop
 puts "out_* port registers"
 set registers {}
+set sources {}
 foreach port [get_ports {out_valid out_dec_i[*] out_dec_q[*] out_soft_i[*] out_soft_q[*]}] {
   set name [get_full_name $port]
   set inst [driver_through_buffers [get_nets $name]]
@@ -96,6 +97,8 @@ foreach port [get_ports {out_valid out_dec_i[*] out_dec_q[*] out_soft_i[*] out_s
   set source [driver_through_buffers [[$inst find_pin D] net]]
   if {$source eq "" || ![is_register $source]} {
     fail "$name: the port register [get_full_name $inst] is not fed flop to flop"
+  } else {
+    lappend sources $source
   }
 }
 puts "  [llength $registers] registers"
@@ -128,15 +131,15 @@ dict for {leaf members} $leaves {
   }
 }
 
-# placement: near the east edge at the boundary of its middle and southern thirds. The plan says only "near": the
-# allowance below is this check's own.
+# the output stage's last registers: near the east edge at the boundary of its middle and southern thirds. The plan
+# says only "near": the allowance below is this check's own.
 set near 100.0
 set die [$block getDieArea]
 set east [ord::dbu_to_microns [$die xMax]]
 set boundary [expr {[ord::dbu_to_microns [$die yMin]] + [ord::dbu_to_microns [$die dy]] / 3.0}]
 set worst_x 0.0
 set worst_y 0.0
-foreach inst $registers {
+foreach inst $sources {
   lassign [centre $inst] x y
   set from_east [expr {$east - $x}]
   set from_boundary [expr {abs($y - $boundary)}]
@@ -147,8 +150,8 @@ foreach inst $registers {
       [get_full_name $inst] $x $y $from_east $from_boundary]
   }
 }
-puts [format "  placement: east edge x = %.1f, boundary y = %.1f; farthest %.1f um from the edge and %.1f um from\
-  the boundary (allowed %.0f)" $east $boundary $worst_x $worst_y $near]
+puts [format "  %d output stage registers: east edge x = %.1f, boundary y = %.1f; farthest %.1f um from the edge\
+  and %.1f um from the boundary (allowed %.0f)" [llength $sources] $east $boundary $worst_x $worst_y $near]
 
 # inputs: each sym_* pin reaches, through buffers alone, only the D pins of registers
 puts "sym_* input registers"

@@ -1,0 +1,2 @@
+source $::env(TWILL_FLOW)/output_stage.tcl
+source $::env(TWILL_FLOW)/scan_stitch.tcl
