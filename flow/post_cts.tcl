@@ -2,6 +2,427 @@
 set ::clock_tree_built 1
 read_sdc $::env(TWILL_SDC)
 estimate_parasitics -placement
+
+# The tree is finished here in three steps before repair. Clock nets wider than the kit's fanout limit of 8 get a
+# level of buffers. The tree builder balances by chains of delay buffers, which overshoot by a buffer or two on some
+# branches and also hold the SRAM clock pins level with the registers: balancing buffers come out where sinks are later
+# than the tree needs, and the SRAM clock pins come up to 0.3 ns early as the plan allows for their input hold. Last,
+# the out_* port registers, which pre_cts.tcl took off the clock, hang on a branch of their own near 2.1 ns.
+# location_groups, group_centre and instance_centre come from pre_cts.tcl, which runs in the same session: without it
+# the tree is repaired as built.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc instance_distance {a b} {
+  lassign [instance_centre $a] ax ay
+  lassign [instance_centre $b] bx by
+  return [microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+proc place_buffer {master name input output location} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The clock network from a port: each sink's clock pin with the buffers above it that lie ahead of any clock gate,
+# root first, and every net that the tree drives. Sinks are register and SRAM clock pins.
+proc clock_tree {port} {
+  set block [ord::get_db_block]
+  set queue [list [list [$block findNet $port] {} 0]]
+  set sinks {}
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net path gated
+    lappend nets $net
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks [list $iterm $path]
+      } elseif {[is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$gated ? $path : [concat $path [list $inst]]}] $gated]
+        }
+      } elseif {[get_property [get_cells [$inst getName]] is_clock_gate] && [get_property $pin is_clock]} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] $path 1]
+      }
+    }
+  }
+  return [list $sinks $nets]
+}
+
+# Port register branch: a tap on the free part of the tree, repeaters, a root buffer at the registers and leaves of
+# at most eight. Each trial corrects the estimate of the branch delay for the next.
+proc build_port_branch {tap registers leaf_size spacing} {
+  set block [ord::get_db_block]
+  set driver [net_driver $tap]
+  set master [$driver getMaster]
+  lassign [instance_centre $driver] tap_x tap_y
+  set items [lmap register $registers {list {*}[instance_centre $register] $register}]
+  lassign [group_centre $items] root_x root_y
+  set repeaters [expr {int([microns [expr {abs($root_x - $tap_x) + abs($root_y - $tap_y)}]] / $spacing)}]
+  set insts {}
+  set nets {}
+  set net $tap
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set next [odb::dbNet_create $block "port_clock_repeater_$index"]
+    lappend nets $next
+    lappend insts [place_buffer $master "port_clock_repeater_$index" $net $next \
+      [list [expr {round($tap_x + $fraction * ($root_x - $tap_x))}] [expr {round($tap_y + $fraction * ($root_y - $tap_y))}]]]
+    set net $next
+  }
+  set root [odb::dbNet_create $block "port_clock_root"]
+  lappend nets $root
+  lappend insts [place_buffer $master "port_clock_root" $net $root [list $root_x $root_y]]
+  set index 0
+  foreach group [location_groups $items $leaf_size] {
+    incr index
+    set leaf [odb::dbNet_create $block "port_clock_leaf_$index"]
+    lappend nets $leaf
+    lappend insts [place_buffer $master "port_clock_leaf_$index" $root $leaf [group_centre $group]]
+    foreach item $group {
+      [[lindex $item 2] findITerm CLK] connect $leaf
+    }
+  }
+  return [list $insts $nets $repeaters]
+}
+
+proc remove_port_branch {branch registers} {
+  lassign $branch insts nets
+  foreach register $registers {
+    [$register findITerm CLK] disconnect
+  }
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc port_arrivals {registers} {
+  return [lmap register $registers {clock_arrival [$register getName]/CLK}]
+}
+
+# Greedy: the sink furthest above its ceiling loses the buffer on its path whose whole subtree lies furthest above
+# its ceilings, and that keeps every sink below it above its floor.
+proc plan_removals {tree removable saving leaf_size} {
+  upvar arrival arrival ceiling ceiling floor floor loads loads below below removed removed merged merged
+  while 1 {
+    set worst ""
+    set excess 0.0
+    foreach sink $tree {
+      set name [[lindex $sink 0] getName]
+      set over [expr {[dict get $arrival $name] - [dict get $ceiling $name]}]
+      if {$over > $excess} {
+        set excess $over
+        set worst $sink
+      }
+    }
+    if {$worst eq ""} {
+      return
+    }
+    set best ""
+    foreach buffer [lindex $worst 1] {
+      set name [$buffer getName]
+      if {$name ni $removable || $name in $removed} {
+        continue
+      }
+      set input [[$buffer findITerm A] getNet]
+      while {[dict exists $merged [$input getName]]} {
+        set input [dict get $merged [$input getName]]
+      }
+      set output [[$buffer findITerm X] getNet]
+      if {[dict get $loads [$input getName]] - 1 + [dict get $loads [$output getName]] > $leaf_size} {
+        continue
+      }
+      set least_room 1e9
+      set least_over 1e9
+      foreach sink_name [dict get $below $name] {
+        set after [expr {[dict get $arrival $sink_name] - [dict get $saving $name]}]
+        set least_room [expr {min($least_room, $after - [dict get $floor $sink_name])}]
+        set least_over [expr {min($least_over, [dict get $arrival $sink_name] - [dict get $ceiling $sink_name])}]
+      }
+      if {$least_room < 0} {
+        continue
+      }
+      if {$best eq "" || $least_over > [lindex $best 1]} {
+        set best [list $buffer $least_over $input $output]
+      }
+    }
+    if {$best eq ""} {
+      # nothing on this path may go: its sink keeps its arrival
+      dict set ceiling [[lindex $worst 0] getName] [dict get $arrival [[lindex $worst 0] getName]]
+      continue
+    }
+    lassign $best buffer least_over input output
+    set name [$buffer getName]
+    lappend removed $name
+    dict set merged [$output getName] $input
+    dict set loads [$input getName] [expr {[dict get $loads [$input getName]] - 1 + [dict get $loads [$output getName]]}]
+    foreach sink_name [dict get $below $name] {
+      dict set arrival $sink_name [expr {[dict get $arrival $sink_name] - [dict get $saving $name]}]
+    }
+  }
+}
+
+proc finish_clock_tree {} {
+  set clock_port clk
+  set leaf_size 8
+  set skew_limit 0.6
+  set skew_margin 0.05
+  set sram_early 0.2
+  set sram_earliest 0.28
+  set port_arrival 2.09
+  set removable_distance 150.0
+  set repeater_distance 300.0
+  if {[info exists ::env(CTS_BUF_DISTANCE)]} {
+    set repeater_distance $::env(CTS_BUF_DISTANCE)
+  }
+
+  set block [ord::get_db_block]
+
+  # wide clock nets
+  set split 0
+  foreach clock [list $clock_port ring_clk] {
+    foreach net [lindex [clock_tree $clock] 1] {
+      set loads [net_loads $net]
+      if {[llength $loads] <= $leaf_size} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer $driver]} {
+        continue
+      }
+      set items [lmap iterm $loads {list {*}[instance_centre [$iterm getInst]] $iterm}]
+      foreach group [location_groups $items $leaf_size] {
+        incr split
+        set output [odb::dbNet_create $block "clock_split_$split"]
+        foreach item $group {
+          [lindex $item 2] disconnect
+          [lindex $item 2] connect $output
+        }
+        place_buffer [$driver getMaster] "clock_split_$split" $net $output [group_centre $group]
+      }
+    }
+  }
+  if {$split} {
+    estimate_parasitics -placement
+  }
+
+  # balancing buffers: each sink's arrival and the sinks below each buffer
+  lassign [clock_tree $clock_port] tree
+  set arrival [dict create]
+  set below [dict create]
+  foreach sink $tree {
+    lassign $sink iterm path
+    set name [$iterm getName]
+    dict set arrival $name [clock_arrival $name]
+    foreach buffer $path {
+      dict lappend below [$buffer getName] $name
+    }
+  }
+
+  # A buffer may go if its loads can join its input net within the leaf size and its driver is close by, so that no
+  # long wire loses its repeater.
+  set removable {}
+  set saving [dict create]
+  set loads [dict create]
+  foreach name [dict keys $below] {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set driver [net_driver $input]
+    dict set loads [$input getName] [llength [net_loads $input]]
+    dict set loads [$output getName] [llength [net_loads $output]]
+    if {$driver eq "" || ![is_buffer $driver] || [instance_distance $driver $buffer] > $removable_distance} {
+      continue
+    }
+    lappend removable $name
+    dict set saving $name [expr {[clock_arrival $name/X] - [clock_arrival $name/A]}]
+  }
+
+  # The registers' ceiling is the latest arrival that no removal can bring earlier, which sets the insertion delay.
+  set fixed_latest 0.0
+  foreach sink $tree {
+    lassign $sink iterm path
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set least [dict get $arrival [$iterm getName]]
+    foreach buffer $path {
+      if {[$buffer getName] in $removable} {
+        set least [expr {$least - [dict get $saving [$buffer getName]]}]
+      }
+    }
+    set fixed_latest [expr {max($fixed_latest, $least)}]
+  }
+  set register_ceiling [expr {$fixed_latest + 0.02}]
+  set register_floor [expr {$register_ceiling - $skew_limit + $skew_margin}]
+
+  # registers first, then the SRAM clock pins against the registers' planned mean
+  set removed {}
+  set merged [dict create]
+  foreach sink $tree {
+    dict set ceiling [[lindex $sink 0] getName] $register_ceiling
+    dict set floor [[lindex $sink 0] getName] $register_floor
+  }
+  plan_removals $tree $removable $saving $leaf_size
+  set planned {}
+  foreach sink $tree {
+    set iterm [lindex $sink 0]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend planned [dict get $arrival [$iterm getName]]
+    }
+  }
+  set planned_mean [expr {[tcl::mathop::+ {*}$planned] / [llength $planned]}]
+  foreach sink $tree {
+    set iterm [lindex $sink 0]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set ceiling [$iterm getName] [expr {$planned_mean - $sram_early}]
+      dict set floor [$iterm getName] [expr {max($register_floor, $planned_mean - $sram_earliest)}]
+    }
+  }
+  plan_removals $tree $removable $saving $leaf_size
+
+  # each removed buffer's loads join its input net
+  foreach name $removed {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set moved [net_loads $output]
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+  set registers {}
+  set srams {}
+  foreach sink [lindex [clock_tree $clock_port] 0] {
+    set iterm [lindex $sink 0]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend srams [clock_arrival [$iterm getName]]
+    } else {
+      lappend registers [clock_arrival [$iterm getName]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$registers {*}$srams]
+  puts [format "clock tree: %d wide nets split, %d balancing buffers removed; registers %.3f to %.3f ns (mean %.3f),\
+    SRAM clock pins %.3f to %.3f ns" $split [llength $removed] [tcl::mathfunc::min {*}$registers] \
+    [tcl::mathfunc::max {*}$registers] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+
+  set registers {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers]} {
+    set port_floor [expr {$latest - $skew_limit + 0.005}]
+    set goal [expr {$port_arrival - 0.04}]
+    puts [format "port registers: latest sink %.3f ns, branch window %.3f to %.3f ns" $latest $port_floor $port_arrival]
+    set taps {}
+    foreach buffer [lsort -unique [concat {*}[lmap sink [lindex [clock_tree $clock_port] 0] {lindex $sink 1}]]] {
+      set net [[$buffer findITerm X] getNet]
+      if {[llength [net_loads $net]] < $leaf_size} {
+        lappend taps [list $net [clock_arrival [$buffer getName]/X] {*}[instance_centre $buffer]]
+      }
+    }
+    lassign [group_centre [lmap register $registers {list {*}[instance_centre $register] $register}]] root_x root_y
+    set fixed 0.30
+    set per_micron 0.00045
+    set tried {}
+    set best ""
+    for {set trial 0} {$trial < 8 && $best eq ""} {incr trial} {
+      set choice ""
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        if {$net in $tried} {
+          continue
+        }
+        set distance [microns [expr {abs($root_x - $x) + abs($root_y - $y)}]]
+        set score [expr {abs($arrival + $fixed + $per_micron * $distance - $goal) + $distance * 2e-5}]
+        if {$choice eq "" || $score < [lindex $choice 0]} {
+          set choice [list $score $net $arrival $distance]
+        }
+      }
+      if {$choice eq ""} {
+        break
+      }
+      lassign $choice score net arrival distance
+      lappend tried $net
+      set branch [build_port_branch $net $registers $leaf_size $repeater_distance]
+      estimate_parasitics -placement
+      set arrivals [port_arrivals $registers]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      puts [format "port registers: tap %s at %.3f ns, %.0f um away, %d repeaters, registers at %.3f to %.3f ns" \
+        [$net getName] $arrival $distance [lindex $branch 2] $low $high]
+      if {$high <= $port_arrival && $low >= $port_floor} {
+        set best $branch
+        continue
+      }
+      set mean [expr {($low + $high) / 2}]
+      if {$distance > 200} {
+        set per_micron [expr {($mean - $arrival - $fixed) / $distance}]
+      } else {
+        set fixed [expr {$mean - $arrival - $per_micron * $distance}]
+      }
+      remove_port_branch $branch $registers
+    }
+    if {$best eq ""} {
+      error "no tap of the clock tree brings the port registers between $port_floor and $port_arrival ns"
+    }
+  }
+}
+
+if {[info procs location_groups] ne ""} {
+  finish_clock_tree
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
