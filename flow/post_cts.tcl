@@ -101,7 +101,7 @@ proc build_port_branch {tap registers leaf_size spacing} {
   set net $tap
   for {set index 1} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
-    set next [odb::dbNet_create $block "port_clock_repeater_$index"]
+    set next [odb::dbNet_create $block "port_clock_segment_$index"]
     lappend nets $next
     lappend insts [place_buffer $master "port_clock_repeater_$index" $net $next \
       [list [expr {round($tap_x + $fraction * ($root_x - $tap_x))}] [expr {round($tap_y + $fraction * ($root_y - $tap_y))}]]]
@@ -109,13 +109,13 @@ proc build_port_branch {tap registers leaf_size spacing} {
   }
   set root [odb::dbNet_create $block "port_clock_root"]
   lappend nets $root
-  lappend insts [place_buffer $master "port_clock_root" $net $root [list $root_x $root_y]]
+  lappend insts [place_buffer $master "port_clock_root_buffer" $net $root [list $root_x $root_y]]
   set index 0
   foreach group [location_groups $items $leaf_size] {
     incr index
     set leaf [odb::dbNet_create $block "port_clock_leaf_$index"]
     lappend nets $leaf
-    lappend insts [place_buffer $master "port_clock_leaf_$index" $root $leaf [group_centre $group]]
+    lappend insts [place_buffer $master "port_clock_leaf_buffer_$index" $root $leaf [group_centre $group]]
     foreach item $group {
       [[lindex $item 2] findITerm CLK] connect $leaf
     }
@@ -238,7 +238,7 @@ proc finish_clock_tree {} {
           [lindex $item 2] disconnect
           [lindex $item 2] connect $output
         }
-        place_buffer [$driver getMaster] "clock_split_$split" $net $output [group_centre $group]
+        place_buffer [$driver getMaster] "clock_split_buffer_$split" $net $output [group_centre $group]
       }
     }
   }
