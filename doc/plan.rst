@@ -649,6 +649,35 @@ and both clocks run at 40 ns, and in ``func`` both are 0. ``test_mode`` bypasses
 clock gate. The RTL ties ``scan_out`` to zero and the flow stitches the chains.
 
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished block to ``build/views``. Each corner's timing view and parasitics
+come from an OpenROAD session of their own, because a session with several corners loaded gives the fast view the slow
+corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``twill_fde.gds``
+     - the layout with fill, SRAM macros included
+   * - ``twill_fde.lef``
+     - the abstract: outline, pins, and obstructions on every layer the block uses
+   * - ``twill_fde.v``
+     - the routed netlist
+   * - ``twill_fde.sdc``
+     - the ``func`` constraints, without driving cells
+   * - ``twill_fde_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the timing model of each corner, with the clock tree's latency and no source latency
+   * - ``twill_fde.spef``
+     - the routed parasitics, extracted with the platform's rules, which have a single corner
+
+The constraints and timing models omit the driving cells because ``write_timing_model`` would count the driver into
+every arc of the block.
+
 Verification
 ------------
 

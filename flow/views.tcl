@@ -30,10 +30,12 @@ if {$corner eq "typ"} {
   write_sdc -no_timestamp $out/twill_fde.sdc
 }
 
-# parasitics
+# parasitics; the platform's extraction rules have a single corner, so the file is written once
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/twill_fde_$corner.spef
+if {$corner eq "typ"} {
+  write_spef $out/twill_fde.spef
+}
 
 # timing model; the source latency is the integrator's, so only the tree inside the block counts
 set_propagated_clock [all_clocks]
