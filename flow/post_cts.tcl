@@ -79,7 +79,11 @@ proc clock_tree {port} {
           lappend queue [list $output [expr {$gated ? $path : [concat $path [list $inst]]}] $gated]
         }
       } elseif {[get_property [get_cells [$inst getName]] is_clock_gate] && [get_property $pin is_clock]} {
-        lappend queue [list [[$inst findITerm GCLK] getNet] $path 1]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $path 1]
+          }
+        }
       }
     }
   }
@@ -103,8 +107,9 @@ proc build_port_branch {tap registers leaf_size spacing} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set next [odb::dbNet_create $block "port_clock_segment_$index"]
     lappend nets $next
-    lappend insts [place_buffer $master "port_clock_repeater_$index" $net $next \
-      [list [expr {round($tap_x + $fraction * ($root_x - $tap_x))}] [expr {round($tap_y + $fraction * ($root_y - $tap_y))}]]]
+    set location [list [expr {round($tap_x + $fraction * ($root_x - $tap_x))}] \
+      [expr {round($tap_y + $fraction * ($root_y - $tap_y))}]]
+    lappend insts [place_buffer $master "port_clock_repeater_$index" $net $next $location]
     set net $next
   }
   set root [odb::dbNet_create $block "port_clock_root"]
@@ -195,7 +200,8 @@ proc plan_removals {tree removable saving leaf_size} {
     set name [$buffer getName]
     lappend removed $name
     dict set merged [$output getName] $input
-    dict set loads [$input getName] [expr {[dict get $loads [$input getName]] - 1 + [dict get $loads [$output getName]]}]
+    dict set loads [$input getName] \
+      [expr {[dict get $loads [$input getName]] - 1 + [dict get $loads [$output getName]]}]
     foreach sink_name [dict get $below $name] {
       dict set arrival $sink_name [expr {[dict get $arrival $sink_name] - [dict get $saving $name]}]
     }
@@ -360,7 +366,7 @@ proc finish_clock_tree {} {
   }
   if {[llength $registers]} {
     set port_floor [expr {$latest - $skew_limit + 0.005}]
-    set goal [expr {$port_arrival - 0.04}]
+    set goal [expr {$port_arrival - 0.05}]
     puts [format "port registers: latest sink %.3f ns, branch window %.3f to %.3f ns" $latest $port_floor $port_arrival]
     set taps {}
     foreach buffer [lsort -unique [concat {*}[lmap sink [lindex [clock_tree $clock_port] 0] {lindex $sink 1}]]] {
@@ -370,11 +376,14 @@ proc finish_clock_tree {} {
       }
     }
     lassign [group_centre [lmap register $registers {list {*}[instance_centre $register] $register}]] root_x root_y
+    # a branch's delay: the root and leaf buffers, the repeaters and the wire, with the first term corrected by trial
     set fixed 0.30
-    set per_micron 0.00045
+    set repeater_delay 0.13
+    set wire_delay 0.00015
     set tried {}
     set best ""
-    for {set trial 0} {$trial < 8 && $best eq ""} {incr trial} {
+    set best_miss 1e9
+    for {set trial 0} {$trial < 5} {incr trial} {
       set choice ""
       foreach tap $taps {
         lassign $tap net arrival x y
@@ -382,38 +391,44 @@ proc finish_clock_tree {} {
           continue
         }
         set distance [microns [expr {abs($root_x - $x) + abs($root_y - $y)}]]
-        set score [expr {abs($arrival + $fixed + $per_micron * $distance - $goal) + $distance * 2e-5}]
+        set delay [expr {$fixed + $repeater_delay * int($distance / $repeater_distance) + $wire_delay * $distance}]
+        set score [expr {abs($arrival + $delay - $goal) + $distance * 2e-5}]
         if {$choice eq "" || $score < [lindex $choice 0]} {
-          set choice [list $score $net $arrival $distance]
+          set choice [list $score $net $arrival $delay]
         }
       }
       if {$choice eq ""} {
         break
       }
-      lassign $choice score net arrival distance
+      lassign $choice score net arrival delay
       lappend tried $net
       set branch [build_port_branch $net $registers $leaf_size $repeater_distance]
       estimate_parasitics -placement
       set arrivals [port_arrivals $registers]
       set low [tcl::mathfunc::min {*}$arrivals]
       set high [tcl::mathfunc::max {*}$arrivals]
-      puts [format "port registers: tap %s at %.3f ns, %.0f um away, %d repeaters, registers at %.3f to %.3f ns" \
-        [$net getName] $arrival $distance [lindex $branch 2] $low $high]
-      if {$high <= $port_arrival && $low >= $port_floor} {
-        set best $branch
-        continue
-      }
-      set mean [expr {($low + $high) / 2}]
-      if {$distance > 200} {
-        set per_micron [expr {($mean - $arrival - $fixed) / $distance}]
-      } else {
-        set fixed [expr {$mean - $arrival - $per_micron * $distance}]
-      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "port registers: tap %s at %.3f ns, %d repeaters, registers at %.3f to %.3f ns" [$net getName] \
+        $arrival [lindex $branch 2] $low $high]
       remove_port_branch $branch $registers
+      set miss [expr {abs($mean - $goal)}]
+      if {$high <= $port_arrival && $low >= $port_floor && $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+      if {$best_miss <= 0.02} {
+        break
+      }
+      set fixed [expr {$fixed + $mean - $arrival - $delay}]
     }
     if {$best eq ""} {
       error "no tap of the clock tree brings the port registers between $port_floor and $port_arrival ns"
     }
+    build_port_branch $best $registers $leaf_size $repeater_distance
+    estimate_parasitics -placement
+    set arrivals [port_arrivals $registers]
+    puts [format "port registers: branch from %s, registers at %.3f to %.3f ns" [$best getName] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 
