@@ -1,0 +1,242 @@
+# Repair after routing: the finished database is timed with its extracted wires at every corner, the last slack,
+# slew, capacitance and clock-pin slew misses are mended in place, and only the nets that changed are routed again.
+set source $::env(REPAIR_SOURCE)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+# libraries
+# The typical corner joins the flow's two, since sign-off judges clock-pin slew and some capacitance there.
+set corners [concat $::env(CORNERS) typ]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $source/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# extraction
+# The platform's wire settings lower the via resistance in the database to 2 ohms, while the technology LEF and
+# sign-off take 20, so the cuts get the LEF's values back for extraction and the flow's afterwards.
+proc lef_cut_resistances {} {
+    set stream [open $::env(TECH_LEF)]
+    set found {}
+    set layer ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+            set layer ""
+        }
+    }
+    close $stream
+    return $found
+}
+set tech [[ord::get_db] getTech]
+set flow_cuts {}
+puts "repair: cut resistances [lef_cut_resistances]"
+dict for {layer ohms} [lef_cut_resistances] {
+    set cut [$tech findLayer $layer]
+    dict set flow_cuts $layer [$cut getResistance]
+    $cut setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_0_extracted.spef
+dict for {layer ohms} $flow_cuts {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+# The kit's rules are nominal: like sign-off, scale the capacitance by 1.12 at the slow corner and 0.88 at the fast.
+set stream [open $results/6_0_extracted.spef]
+set spef [read $stream]
+close $stream
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    set stream [open $results/6_0_$corner.spef w]
+    puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+    close $stream
+}
+unset spef
+
+proc read_extracted {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::results/6_0_$corner.spef
+    }
+}
+read_extracted
+
+# constraints
+# The port budgets count from the tree's mean arrival, which needs the parasitics, and set_load in the constraints
+# reaches the timer only once the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TWILL_SDC)
+read_extracted
+
+proc report_state {stage} {
+    puts "repair: $stage"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    foreach corner $::corners {
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 3
+    }
+}
+report_state "extracted"
+# record the layout before any change
+set block [ord::get_db_block]
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set signature_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature_before([$net getName]) [net_signature $net]
+}
+array set master_before {}
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+# Nets that the repair makes or changes get wires estimated from their placement; the others keep their extracted
+# values. repair_design is left out: it would read the fanout limit against the antenna diodes, and the placement
+# estimate of a routed detour, neither of which sign-off sees.
+est::set_parasitics_src placement
+
+# slew and capacitance
+# Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net.
+set electrical_buffer sg13g2_buf_8
+set electrical_nets {}
+foreach corner $corners {
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $reports/6_0_electrical_$corner.rpt
+    set stream [open $reports/6_0_electrical_$corner.rpt]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+        # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
+        set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+        dict set electrical_nets [$net getName] $net
+    }
+    close $stream
+}
+set electrical_buffers 0
+dict for {name net} $electrical_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    puts "repair: net $name gets a buffer at its driver [[$driver getInst] getName]"
+    insert_buffer -buffer_cell $electrical_buffer -net [get_nets $name] -location [list $x $y] \
+        -buffer_name electrical_buffer_$electrical_buffers
+    incr electrical_buffers
+}
+
+# clock leaves
+# A register hung on a long branch of the tree sees a slow edge: give it a buffer of its own beside it. Sign-off
+# holds register clock pins to 150 ps at the typical corner; the slew property gives the worst corner, so the
+# candidates are read again at the typical one.
+proc typical_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scene [sta::find_scene typ]
+    return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 4],
+                      [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 4])}]
+}
+set clock_slew_target 0.130
+set clock_buffer sg13g2_buf_4
+set clock_leaves 0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $clock_slew_target} continue
+    set slew [typical_slew $pin]
+    if {$slew <= $clock_slew_target} continue
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    puts "repair: clock pin [get_full_name $pin] at $slew ns gets a buffer"
+    insert_buffer -buffer_cell $clock_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins [list $pin] -location [list $x $y] -buffer_name clock_leaf_$clock_leaves
+    incr clock_leaves
+}
+
+# setup, then hold with its margin, at every corner
+repair_timing -setup -setup_margin 0.06 -skip_last_gasp
+repair_timing -hold -hold_margin 0.07 -setup_margin 0.03
+report_state "repaired, before legalization"
+
+# legalize
+# Cells that neither came nor changed stay where they are, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved are removed, for the router to lay again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[info exists signature_before($name)] && $signature_before($name) eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $rerouted nets to route again"
+global_route -end_incremental
+
+# route
+# detailed_route reads the thread count of the session
+detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+check_antennas -report_file $reports/6_0_repair_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
