@@ -68,8 +68,11 @@ power, and the enables reach 246 gates. Copies of 200 registers left gated roots
 Setup before repair starts at -2.3 ns (r7: -1.5 ns) on the path from ``test_mode`` through the reset multiplexers
 to the ring registers, which the rebuffered test enable lengthens, and repair closes it as in r7.
 
-Sign-off's ``structure``, ``equiv`` and ``crossings`` pass on the tree's database against its own synthesis, and
+Sign-off's ``structure``, ``equiv`` and ``crossings`` pass on the tree's database of both placements against their
+synthesis, ``gatesim`` on that of the current placement, and
 ``scripts/port_registers.tcl`` passes on the current placement (on r6's only its leaf check, as that placement
 predates the region). The slowest clock pin slew at the slow corner is 95 ps (r7: 492 ps on the ``out_valid``
-leaf). Not checked: routing and extracted timing of this tree, sign-off's ``clocks`` and ``electrical``, which need
-a routed design, and ``gatesim`` on the new netlist.
+leaf). Not checked: routing and extracted timing of this tree, and sign-off's ``clocks`` and ``electrical``, which
+need a routed design. For scale, r6's earliest and latest sinks came 0.31 and 0.42 ns earlier once routed and
+extracted than in the placement estimate (2.775 to 3.486 ns against 3.084 to 3.901 ns), with 0.71 ns of skew
+against 0.82 ns.
