@@ -411,8 +411,10 @@ proc finish_clock_tree {} {
       puts [format "port registers: tap %s at %.3f ns, %d repeaters, registers at %.3f to %.3f ns" [$net getName] \
         $arrival [lindex $branch 2] $low $high]
       remove_port_branch $branch $registers
-      set miss [expr {abs($mean - $goal)}]
-      if {$high <= $port_arrival && $low >= $port_floor && $miss < $best_miss} {
+      # a branch outside the window counts by how far it lies outside, after any branch inside
+      set outside [expr {max(0.0, $high - $port_arrival, $port_floor - $low)}]
+      set miss [expr {$outside > 0 ? 1.0 + $outside : abs($mean - $goal)}]
+      if {$miss < $best_miss} {
         set best $net
         set best_miss $miss
       }
@@ -422,7 +424,11 @@ proc finish_clock_tree {} {
       set fixed [expr {$fixed + $mean - $arrival - $delay}]
     }
     if {$best eq ""} {
-      error "no tap of the clock tree brings the port registers between $port_floor and $port_arrival ns"
+      utl::error FLW 921 "the clock tree offers no tap for the port registers"
+    }
+    if {$best_miss >= 1.0} {
+      utl::warn FLW 920 [format "no tap brings the port registers between %.3f and %.3f ns; the nearest is kept" \
+        $port_floor $port_arrival]
     }
     build_port_branch $best $registers $leaf_size $repeater_distance
     estimate_parasitics -placement

@@ -25,7 +25,8 @@ The tree is now built in three steps around the builder, with the flow's setting
 * Last, it hangs the ``out_*`` registers on a branch of their own: a tap on the free part of the tree, repeaters
   every 300 um, a root buffer at the registers and five leaves of seven. Up to five taps are tried in the order of
   their estimated arrival against 2.04 ns, each trial correcting the estimate for the next, and the branch whose
-  registers land nearest 2.04 ns, between 0.6 ns before the latest sink and 2.09 ns, is kept.
+  registers land nearest 2.04 ns, between 0.6 ns before the latest sink and 2.09 ns, is kept. Should none land in
+  that window, the nearest is kept with warning FLW-0920, and ``scripts/clock_report.tcl`` fails the tree.
 
 Repair after the tree is ``flow/post_cts.tcl`` as before. The run starts from r6's placement with the ORFS stages
 ``do-4_1_cts do-4_cts`` and is judged with ``scripts/clock_report.tcl`` on the tree's database::
@@ -69,10 +70,9 @@ Setup before repair starts at -2.3 ns (r7: -1.5 ns) on the path from ``test_mode
 to the ring registers, which the rebuffered test enable lengthens, and repair closes it as in r7.
 
 Sign-off's ``structure``, ``equiv`` and ``crossings`` pass on the tree's database of both placements against their
-synthesis, ``gatesim`` on that of the current placement, and
-``scripts/port_registers.tcl`` passes on the current placement (on r6's only its leaf check, as that placement
-predates the region). The slowest clock pin slew at the slow corner is 95 ps (r7: 492 ps on the ``out_valid``
-leaf). Not checked: routing and extracted timing of this tree, and sign-off's ``clocks`` and ``electrical``, which
+synthesis, and ``gatesim`` on that of the current placement. ``scripts/port_registers.tcl`` passes on the current
+placement (on r6's only its leaf check, as that placement predates the region). The slowest clock pin slew at the
+slow corner is 95 ps (r7: 492 ps on the ``out_valid`` leaf). Not checked: routing and extracted timing of this tree, and sign-off's ``clocks`` and ``electrical``, which
 need a routed design. For scale, r6's earliest and latest sinks came 0.31 and 0.42 ns earlier once routed and
 extracted than in the placement estimate (2.775 to 3.486 ns against 3.084 to 3.901 ns), with 0.71 ns of skew
 against 0.82 ns.
