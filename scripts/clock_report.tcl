@@ -233,6 +233,10 @@ foreach clock {clk ring_clk} {
 }
 
 if {$corner eq "slow"} {
+  set clk_sinks [dict create]
+  foreach pin [lindex [dict get $network clk] 0] {
+    dict set clk_sinks [get_full_name $pin] 1
+  }
   set registers {}
   foreach port [get_ports {out_valid out_dec_i[*] out_dec_q[*] out_soft_i[*] out_soft_q[*]}] {
     set inst [port_register [get_full_name $port]]
@@ -241,7 +245,13 @@ if {$corner eq "slow"} {
       set failed 1
       continue
     }
-    lappend registers [$inst find_pin CLK]
+    set clock_pin [$inst find_pin CLK]
+    if {![dict exists $clk_sinks [get_full_name $clock_pin]]} {
+      say "[get_full_name $port]: the port register [get_full_name $inst] is not clocked by clk"
+      set failed 1
+      continue
+    }
+    lappend registers $clock_pin
   }
   if {[llength $registers] && !$tree_built} {
     say [format "%-10s %-6s %6d %6s %9s %9s %9s %7s  %s" out_ports $corner [llength $registers] "" - - - - ideal]
