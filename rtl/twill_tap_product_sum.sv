@@ -80,7 +80,7 @@ module twill_tap_product_sum #(
   logic [SUM_WIDTH-1:0]                  merged_carry;
   logic [LOW_WIDTH:0]                    low;
   logic [HIGH_WIDTH-1:0]                 high_sum;
-  logic [HIGH_WIDTH-1:0]                 high_carry;
+  logic [HIGH_WIDTH-2:0]                 high_carry;
   logic                                  low_carry;
 
   always_comb begin
@@ -103,15 +103,18 @@ module twill_tap_product_sum #(
 
   assign low = {1'b0, merged_sum[LOW_WIDTH-1:0]} + {1'b0, merged_carry[LOW_WIDTH-1:0]};
 
+  // No carry leaves the top bit, so its two rows are stored as their sum in one flop. Kept apart, the sum row's top
+  // bit holds a constant one from the first clock on in the update's products: synthesis removes that flop, and an
+  // unreset flop that is always one cannot be matched to the RTL register by register.
   always_ff @(posedge clk) begin
-    high_sum <= merged_sum[SUM_WIDTH-1:LOW_WIDTH];
-    high_carry <= merged_carry[SUM_WIDTH-1:LOW_WIDTH];
+    high_sum <= {merged_sum[SUM_WIDTH-1] ^ merged_carry[SUM_WIDTH-1], merged_sum[SUM_WIDTH-2:LOW_WIDTH]};
+    high_carry <= merged_carry[SUM_WIDTH-2:LOW_WIDTH];
     low_carry <= low[LOW_WIDTH];
   end
 
   // stage 3: upper bits
   always_ff @(posedge clk) begin
-    sum <= high_sum + high_carry + HIGH_WIDTH'(low_carry);
+    sum <= high_sum + HIGH_WIDTH'(high_carry) + HIGH_WIDTH'(low_carry);
   end
 
 endmodule
