@@ -10,8 +10,12 @@ REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair NUM_CORES=4 TYP_LIB_FILES="$(REPAIR_TY
 repair: final
 	$(MAKE) --no-print-directory do-repair
 
+# the extraction takes a session of its own, as it leaves wires that the router refuses
 do-repair:
-	REPAIR_SOURCE=$(RESULTS) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_repair
+	REPAIR_SOURCE=$(RESULTS) REPAIR_STEP=extract \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_extract
+	REPAIR_SOURCE=$(RESULTS) REPAIR_STEP=repair \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_repair
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	$(REPAIR_ORFS) do-6_report do-gds
 	cp $(REPAIR_RESULTS)/6_final.odb $(BUILD)/repair.odb

@@ -17,55 +17,55 @@ foreach corner $corners {
 read_db $source/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# extraction
-# The platform's wire settings lower the via resistance in the database to 2 ohms, while the technology LEF and
-# sign-off take 20, so the cuts get the LEF's values back for extraction and the flow's afterwards.
-proc lef_cut_resistances {} {
-    set stream [open $::env(TECH_LEF)]
-    set found {}
-    set layer ""
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
-            set cut 1
-        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-            dict set found $layer $ohms
-        } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
-            set layer ""
+if {$::env(REPAIR_STEP) eq "extract"} {
+    # extraction
+    # The extractor rewrites the wires it reads, which the detailed router then refuses (DRT-1010), so it runs in a
+    # session of its own, the first of the two that make runs, and the repair reads the SPEF it leaves.
+    # The platform's wire settings lower the via resistance in the database to 2 ohms, while the technology LEF and
+    # sign-off take 20, so the cuts get the LEF's values back.
+    proc lef_cut_resistances {} {
+        set stream [open $::env(TECH_LEF)]
+        set found {}
+        set layer ""
+        while {[gets $stream line] >= 0} {
+            if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
+                set layer $name
+                set cut 0
+            } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+                set cut 1
+            } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+                dict set found $layer $ohms
+            } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+                set layer ""
+            }
         }
+        close $stream
+        return $found
     }
-    close $stream
-    return $found
-}
-set tech [[ord::get_db] getTech]
-set flow_cuts {}
-puts "repair: cut resistances [lef_cut_resistances]"
-dict for {layer ohms} [lef_cut_resistances] {
-    set cut [$tech findLayer $layer]
-    dict set flow_cuts $layer [$cut getResistance]
-    $cut setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_extracted.spef
-dict for {layer ohms} $flow_cuts {
-    [$tech findLayer $layer] setResistance $ohms
-}
+    set tech [[ord::get_db] getTech]
+    puts "repair: cut resistances [lef_cut_resistances]"
+    dict for {layer ohms} [lef_cut_resistances] {
+        set cut [$tech findLayer $layer]
+        $cut setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/6_0_extracted.spef
 
-# The kit's rules are nominal: like sign-off, scale the capacitance by 1.12 at the slow corner and 0.88 at the fast.
-set stream [open $results/6_0_extracted.spef]
-set spef [read $stream]
-close $stream
-set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
-foreach corner $corners {
-    set scale [dict get $capacitance_scale $corner]
-    set stream [open $results/6_0_$corner.spef w]
-    puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+    # The kit's rules are nominal: like sign-off, scale the capacitance by 1.12 at the slow corner and 0.88 at the fast.
+    set stream [open $results/6_0_extracted.spef]
+    set spef [read $stream]
     close $stream
+    set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+    foreach corner $corners {
+        set scale [dict get $capacitance_scale $corner]
+        set stream [open $results/6_0_$corner.spef w]
+        puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+        close $stream
+    }
+    unset spef
+    exit
 }
-unset spef
 
 proc read_extracted {} {
     foreach corner $::corners {
