@@ -91,6 +91,7 @@ proc report_state {stage} {
     }
 }
 report_state "extracted"
+
 # record the layout before any change
 set block [ord::get_db_block]
 proc net_signature {net} {
