@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/twill_fde.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final views feed-points signoff early check-floorplan clean
+.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair views write-views own-checks feed-points signoff early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench mutants fourstate place early check-floorplan
@@ -22,7 +22,7 @@ vectors:
 model:
 	python3 model/study.py
 
-synth floorplan place cts route final:
+synth floorplan place cts route final repair:
 	$(FLOW) $@
 
 early: place
@@ -31,12 +31,14 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py
 
-CHECK_DB ?= build/flow/final.odb
-FINAL_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/base/6_final.gds
+CHECK_DB ?= build/flow/repair.odb
+FINAL_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/repair/6_final.gds
 
 # the project's own layout checks beside sign-off; -k runs them all before reporting a failure
-checks: final
-	$(MAKE) -k --no-print-directory scan-flush scan-flush-break clock-report port-registers utilization
+checks: repair
+	$(MAKE) -k --no-print-directory own-checks
+
+own-checks: scan-flush scan-flush-break clock-report port-registers utilization
 
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4
@@ -56,7 +58,10 @@ utilization:
 
 # hand-off views: GDS, abstract, netlist and constraints, and Liberty and SPEF for each corner, one session a corner
 VIEWS := build/views
-views: final
+views: repair
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	mkdir -p $(VIEWS)
 	for corner in typ slow fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DB=$(CHECK_DB) VIEW_SDC=flow/twill_fde.sdc \
@@ -70,10 +75,10 @@ feed-points: floorplan
 	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
 
 # every check runs, and the target fails at the end if any did
-signoff: final
+signoff: repair
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
-	$(MAKE) -k --no-print-directory checks fourstate views || status=1; \
+	$(MAKE) -k --no-print-directory own-checks fourstate write-views || status=1; \
 	exit $$status
 
 clean:

@@ -45,3 +45,5 @@ judge:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CURDIR)/judge_place.tcl > $(JUDGE_OUT).log 2>&1
 	cat $(JUDGE_OUT)/timing.rpt
+
+include repair.mk

@@ -4,10 +4,13 @@
 REPAIR_RESULTS = $(BUILD)/results/ihp-sg13g2/twill_fde/repair
 REPAIR_TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair NUM_CORES=4 TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)"
+REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)"
 
 .PHONY: repair do-repair
 repair: final
+	$(MAKE) --no-print-directory $(BUILD)/repair.odb
+
+$(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl
 	$(MAKE) --no-print-directory do-repair
 
 # the extraction takes a session of its own, as it leaves wires that the router refuses

@@ -175,6 +175,8 @@ set dbu [$block getDbUnitsPerMicron]
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
+    # the out_* port registers keep the branch that the tree built for the ECO
+    if {[string match "port_clock_*" [get_full_name [get_nets -of_objects $pin]]]} continue
     if {[get_property $pin slew_max] <= $clock_slew_target} continue
     set slew [typical_slew $pin]
     if {$slew <= $clock_slew_target} continue
@@ -188,8 +190,10 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # setup, then hold with its margin, at every corner
-repair_timing -setup -setup_margin 0.06 -skip_last_gasp
-repair_timing -hold -hold_margin 0.07 -setup_margin 0.03
+# The margins cover the placement estimate of the nets that change, which missed a routed detour by 0.13 ns of
+# setup and 0.04 ns of hold on run r6.
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 report_state "repaired, before legalization"
 
 # legalize
