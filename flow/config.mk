@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = twill_fde
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 export SDC_FILE = $(FLOW_DIR)/twill_fde.sdc
 export TWILL_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 7270
