@@ -462,13 +462,15 @@ Clock uncertainty is 220 ps for setup and 50 ps for hold in both modes. Timing i
 ``clk`` enters at the north pin gap and a trunk feeds the engine band and the tap band. Its insertion delay is at most
 2.7 ns and its skew at most 0.6 ns over every sink, macro clock pins included. Leaf clusters hold at most eight sinks.
 The macro clocks may arrive up to 0.3 ns early to give the macro inputs their hold time (0.85 to 1.03 ns at the slow
-corner), the remainder being closed by one or two delay cells per input. The read path keeps about 1.1 ns of slack at
-the slow corner with the capture flop at the macro pins (an estimate from the kit's slow liberty).
+corner), the remainder being closed by one or two delay cells per input. The flow aims them 0.2 ns before the
+registers' mean arrival. The read path keeps about 1.1 ns of slack at the slow corner with the capture flop at the
+macro pins (an estimate from the kit's slow liberty).
 
-The output port registers sit on a leaf of their own, and the base tree caps the slow-corner insertion delay to them at
-about 2.1 ns. The ECO's output budget of 3.6 ns leaves 7.27 - 3.6 - 0.22 = 3.45 ns for the insertion delay, the
-clock-to-output of the port register and the wire to the southern third of the east edge, and the frozen tree cannot be
-changed afterwards. The port registers are timed at their ECO sites before the tree is frozen.
+The output port registers sit on a branch of their own, five leaves of seven registers, and the base tree caps the
+slow-corner insertion delay to them at about 2.1 ns. The ECO's output budget of 3.6 ns leaves 7.27 - 3.6 - 0.22 = 3.45
+ns for the insertion delay, the clock-to-output of the port register and the wire to the southern third of the east
+edge, and the frozen tree cannot be changed afterwards. The port registers are timed at their ECO sites before the
+tree is frozen.
 
 ``ring_clk`` drives a small tree for the ring, which sits in the engine band below the pin gap.
 
@@ -476,6 +478,11 @@ Each of the engine, the tap unit, the output stage and the ring registers has on
 ``sg13g2_slgcp_1`` with its test enable tied to ``test_mode``. The engine's gate is open while the sequencer runs, the
 output stage's in phases 260 to 645, the tap unit's while the sequencer runs, and the ring registers' on any accepted
 byte or crossing activity.
+
+The flow splits each gate into copies of at most 32 registers, grouped by location, each copy beside its group and
+driven by the gate's own enable and test enable. The tree builder balances a tree behind one large gate against the
+free registers only with long chains of delay buffers at the root, and the copies keep every gated tree short. The
+copies are functionally the gate itself, so the netlist stays equivalent to the synthesized one.
 
 Configuration crosses from ``ring_clk`` to ``clk``, and status back, each as one bundle with a four-phase request and
 acknowledge through ``twill_synchronizer``. No other signal crosses. Every crossing path is limited with ``set_max_delay
@@ -555,7 +562,9 @@ The outline is a rectangle about twice as long west to east as it is tall, at a 
 RTL freeze from the trial synthesis. The first estimate, 0.45 mm² of cells and 0.77 mm² of macros, gave about 2,150 by
 1,070 um. The full-size synthesis of placement run r2 (*Twill-FDE runs*, run r2) has 1.735 mm² of cells and macros
 after the scan swap, so the core is 2,560.32 by 1,281.42 um and the die, with its 10 um margin for the power ring,
-2,580.48 by 1,304.10 um. Placement run r4 reaches 58% utilization on it.
+2,580.48 by 1,304.10 um. Placement run r4 reaches 58% utilization on it. The RTL is frozen at commit ``b3efc30``,
+whose synthesis has the same area within 0.2%, so this outline is final: die 2,580.48 by 1,304.10 um, core 2,560.32
+by 1,281.42 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 The macros are horizontal strips with their pins on one long edge, and they block Metal1 to Metal4. Metal5 runs east to
 west, so a signal crosses a strip only in that direction, and nothing crosses a strip north to south.
@@ -623,7 +632,8 @@ are judged at placement and global route before any detailed route.
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
 The output stage's last register is placed near the east edge at the boundary of the middle and southern thirds,
-followed by the port registers with no logic between them. The ECO then moves only the port registers and buffers their
+followed by the port registers with no logic between them. A placement region of 80 by 75.6 um against the east edge,
+centred on the boundary, holds its 35 flops from global placement on. The ECO then moves only the port registers and buffers their
 nets. It adds, resizes or moves at most 3% of the instances, a count to be measured by the ECO run.
 
 
