@@ -124,76 +124,102 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # slew and capacitance
-# Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net.
-set electrical_buffer sg13g2_buf_8
-set electrical_nets {}
-foreach corner $corners {
-    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $reports/6_0_electrical_$corner.rpt
-    set stream [open $reports/6_0_electrical_$corner.rpt]
-    while {[gets $stream line] >= 0} {
-        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-        # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
-        set slash [string last / $name]
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
-        set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
-        dict set electrical_nets [$net getName] $net
-    }
-    close $stream
-}
-set electrical_buffers 0
-dict for {name net} $electrical_nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+# Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net. This
+# runs again after the timing repair, whose resizing and hold buffers can leave new misses.
+proc buffer_electrical_misses {round} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach corner $::corners {
+        set report $::reports/6_0_electrical_${round}_$corner.rpt
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
+        set stream [open $report]
+        while {[gets $stream line] >= 0} {
+            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+            # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
+            set slash [string last / $name]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
+            set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+            dict set nets [$net getName] $net
         }
+        close $stream
     }
-    if {$driver eq ""} continue
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    puts "repair: net $name gets a buffer at its driver [[$driver getInst] getName]"
-    insert_buffer -buffer_cell $electrical_buffer -net [get_nets $name] -location [list $x $y] \
-        -buffer_name electrical_buffer_$electrical_buffers
-    incr electrical_buffers
+    set count 0
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        puts "repair: net $name gets a buffer at its driver [[$driver getInst] getName]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
+            -buffer_name electrical_${round}_$count
+        incr count
+    }
+    return $count
 }
+# Sign-off's extraction read 0.1 ns more slew than this session's on a net around an SRAM strip in run r9, so
+# slews within 10% of the cells' 2.507 ns limit count as misses here. The SRAM pins keep their own lower limits.
+set_max_transition 2.25 [current_design]
+set electrical_buffers [buffer_electrical_misses first]
 
 # clock leaves
-# A register hung on a long branch of the tree sees a slow edge: give it a buffer of its own beside it. Sign-off
-# holds register clock pins to 150 ps at the typical corner; the slew property gives the worst corner, so the
-# candidates are read again at the typical one.
+# Sign-off holds register clock pins to 150 ps at the typical corner. The slew property gives the worst corner, so
+# the candidates are read again at the typical one.
 proc typical_slew {pin} {
     set vertex [lindex [$pin vertices] 0]
     set scene [sta::find_scene typ]
     return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 4],
                       [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 4])}]
 }
-set clock_slew_target 0.130
+# A leaf whose sinks lie across an SRAM strip from its driver reaches them by a long detour: the slow sinks of one
+# leaf share a buffer at their centre. The target sits well below sign-off's 150 ps, because a new buffer changes the
+# leaf's route, and in run r10 sinks that read 130 ps here read up to 185 ps at sign-off.
+set clock_slew_target 0.100
 set clock_buffer sg13g2_buf_4
-set clock_leaves 0
-set dbu [$block getDbUnitsPerMicron]
+set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     # the out_* port registers keep the branch that the tree built for the ECO
-    if {[string match "port_clock_*" [get_full_name [get_nets -of_objects $pin]]]} continue
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[string match "port_clock_*" $net_name]} continue
     if {[get_property $pin slew_max] <= $clock_slew_target} continue
     set slew [typical_slew $pin]
     if {$slew <= $clock_slew_target} continue
-    set box [$inst getBBox]
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
-    puts "repair: clock pin [get_full_name $pin] at $slew ns gets a buffer"
-    insert_buffer -buffer_cell $clock_buffer -net [get_full_name [get_nets -of_objects $pin]] \
-        -load_pins [list $pin] -location [list $x $y] -buffer_name clock_leaf_$clock_leaves
-    incr clock_leaves
+    puts "repair: clock pin [get_full_name $pin] at $slew ns"
+    dict lappend slow_sinks $net_name $pin
+}
+set clock_leaves 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name pins} $slow_sinks {
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        set group [lrange $pins $first [expr {$first + 7}]]
+        set x 0.0
+        set y 0.0
+        foreach pin $group {
+            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+            set x [expr {$x + [$box xMin] / double($dbu)}]
+            set y [expr {$y + [$box yMin] / double($dbu)}]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $group \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name clock_leaf_$clock_leaves
+        incr clock_leaves
+    }
 }
 
 # setup, then hold with its margin, at every corner
 # The margins cover the placement estimate of the nets that change, which missed a routed detour by 0.13 ns of
-# setup and 0.04 ns of hold on run r6.
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+# setup and 0.04 ns of hold on run r6. Setup repair only resizes and swaps here: allowed to buffer, it strung 43
+# buffers in series on one output-stage path of run r9 and left it 1.48 ns short.
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
+incr electrical_buffers [buffer_electrical_misses second]
 report_state "repaired, before legalization"
 
 # legalize
@@ -235,6 +261,12 @@ while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
     detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
     incr antenna_rounds
+}
+# Diodes could not mend a port net of run r10 that runs 160 um on Metal2 down the pin gap to a hold buffer: a
+# jumper to a higher layer cuts the wire instead.
+if {[check_antennas]} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/6_0_repair_antennas.log
 

@@ -167,6 +167,10 @@ foreach port [get_ports {sym_valid sym_i[*] sym_q[*]}] {
         continue
       }
       set inst [$pin instance]
+      # antenna diodes on the input nets carry no logic
+      if {[get_property [get_property $inst liberty_cell] name] eq "sg13g2_antennanp"} {
+        continue
+      }
       if {[get_property $inst is_buffer]} {
         lappend nets [output_net $inst]
       } elseif {[is_register $inst] && [get_property $pin lib_pin_name] eq "D"} {
