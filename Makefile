@@ -74,10 +74,10 @@ write-views:
 feed-points: floorplan
 	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
 
-# every check runs, and the target fails at the end if any did
+# every check runs, and the target fails at the end if any did; RECORD=1 writes the run's figures to runs/signoff.csv
 signoff: repair
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k --no-print-directory own-checks fourstate write-views || status=1; \
 	exit $$status
 

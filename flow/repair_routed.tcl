@@ -176,11 +176,12 @@ proc typical_slew {pin} {
     return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 4],
                       [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 4])}]
 }
-# A leaf whose sinks lie across an SRAM strip from its driver reaches them by a long detour: the slow sinks of one
-# leaf share a buffer at their centre. The target sits well below sign-off's 150 ps, because a new buffer changes the
-# leaf's route, and in run r10 sinks that read 130 ps here read up to 185 ps at sign-off.
+# A leaf whose sinks lie across an SRAM strip from its driver reaches them by a long detour. The slow sinks of one
+# leaf move to a copy of the leaf's buffer at their centre, fed from the same net as the original, so that they keep
+# the leaf's insertion delay: a buffer in series after the leaf made them 0.2 ns later than the rest of the tree in
+# run r10. The target sits well below sign-off's 150 ps, because a new buffer changes the leaf's route, and in run
+# r10 sinks that read 130 ps here read up to 185 ps at sign-off.
 set clock_slew_target 0.100
-set clock_buffer sg13g2_buf_4
 set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -194,9 +195,20 @@ foreach pin [all_registers -clock_pins] {
     puts "repair: clock pin [get_full_name $pin] at $slew ns"
     dict lappend slow_sinks $net_name $pin
 }
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]}]
+}
 set clock_leaves 0
 set dbu [$block getDbUnitsPerMicron]
 dict for {net_name pins} $slow_sinks {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
         set group [lrange $pins $first [expr {$first + 7}]]
         set x 0.0
@@ -207,9 +219,77 @@ dict for {net_name pins} $slow_sinks {
             set y [expr {$y + [$box yMin] / double($dbu)}]
         }
         set count [llength $group]
-        insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $group \
-            -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name clock_leaf_$clock_leaves
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        if {$driver ne "" && [is_buffer $driver]} {
+            set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$clock_leaves]
+            set leaf [odb::dbNet_create $block clock_leaf_net_$clock_leaves]
+            $leaf setSigType CLOCK
+            [$copy findITerm A] connect [[$driver findITerm A] getNet]
+            [$copy findITerm X] connect $leaf
+            foreach pin $group {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+        } else {
+            # a clock gate drives this leaf itself, and a gate is not copied
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $group -location [list $x $y] \
+                -buffer_name clock_leaf_$clock_leaves
+        }
         incr clock_leaves
+    }
+}
+
+# port register branch
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+# The tree builder's placement estimate put the out_* branch near 2.0 ns, but with extracted wires the whole tree
+# arrives about 0.35 ns earlier and the branch 0.45 ns earlier, which left it 0.94 ns from the latest sink in run
+# r10. Buffers in front of the branch's root bring it back inside the skew limit, and below the 2.1 ns that the
+# ECO's output budget allows it, one buffer at a time with the timing read again after each.
+set clock_skew_limit 0.6
+set port_insertion_limit 2.1
+set clock_margin 0.05
+proc clock_sink_arrivals {} {
+    set ports {}
+    set others {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match "port_clock_*" [get_full_name [get_nets -of_objects $pin]]]} {
+            lappend ports $arrival
+        } else {
+            lappend others $arrival
+        }
+    }
+    return [list $ports $others]
+}
+set port_buffers 0
+set step 0.15
+set root [$block findInst port_clock_root_buffer]
+if {$root ne "NULL"} {
+    lassign [$root getLocation] root_x root_y
+    while {$port_buffers < 6} {
+        lassign [clock_sink_arrivals] ports others
+        set floor [expr {[tcl::mathfunc::max {*}$others] - $clock_skew_limit + $clock_margin}]
+        set ceiling [expr {min($port_insertion_limit, [tcl::mathfunc::min {*}$others] + $clock_skew_limit) \
+            - $clock_margin}]
+        set low [tcl::mathfunc::min {*}$ports]
+        set high [tcl::mathfunc::max {*}$ports]
+        if {$port_buffers} {
+            set step [expr {$low - $last_low}]
+        }
+        puts [format "repair: port registers at %.3f to %.3f ns, window %.3f to %.3f ns" $low $high $floor $ceiling]
+        # the branch goes to the middle of the window, as the sign-off extraction differs from this one by some ps
+        if {$low >= $floor && $low + $step / 2 >= ($floor + $ceiling) / 2} break
+        if {$high + $step > $ceiling} break
+        set last_low $low
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$root findITerm A] getNet] getName] \
+            -location [list [microns $root_x] [microns $root_y]] -buffer_name port_clock_delay_$port_buffers
+        incr port_buffers
     }
 }
 
@@ -250,7 +330,7 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $rerouted nets to route again"
+puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $port_buffers port clock buffers, $rerouted nets to route again"
 global_route -end_incremental
 
 # route
