@@ -67,5 +67,6 @@ proc share_ties {master_name square fanout} {
   puts [format "tie cells: %d of %d %s cells shared away" $removed $before $master_name]
 }
 
-share_ties [lindex $::env(TIEHI_CELL_AND_PORT) 0] $tie_square $tie_fanout
-share_ties [lindex $::env(TIELO_CELL_AND_PORT) 0] $tie_square $tie_fanout
+# the platform's tie cells, named here as placement does not see the floorplan's settings
+share_ties sg13g2_tiehi $tie_square $tie_fanout
+share_ties sg13g2_tielo $tie_square $tie_fanout
