@@ -300,6 +300,37 @@ if {$root ne "NULL"} {
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 incr electrical_buffers [buffer_electrical_misses second]
+
+# input port nets
+# An input port net has no driver whose diffusion could drain the charge that its wires collect. A hold buffer far
+# from its pin left 160 um of Metal2 on ring_in_data[7] in run r10, which neither diodes nor jumpers mended on the
+# same layout, so each input port net that the repair changed gets a buffer beside its pin, and only a short wire
+# stays on the port.
+set core [$block getCoreArea]
+set edge_clearance [expr {round(3.0 * $dbu)}]
+set port_inputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] in {clk ring_clk}} continue
+    set name [$net getName]
+    if {[info exists signature_before($name)] && $signature_before($name) eq [net_signature $net]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_clearance), [$core xMax] - 4 * $edge_clearance)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_clearance), [$core yMax] - 2 * $edge_clearance)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_input_$port_inputs]
+    set loads [odb::dbNet_create $block port_input_net_$port_inputs]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $loads
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $loads
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "repair: input $name gets a buffer beside its pin"
+    incr port_inputs
+}
 report_state "repaired, before legalization"
 
 # legalize
@@ -330,7 +361,7 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $port_buffers port clock buffers, $rerouted nets to route again"
+puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $port_buffers port clock buffers, $port_inputs input ports buffered, $rerouted nets to route again"
 global_route -end_incremental
 
 # route
