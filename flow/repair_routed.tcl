@@ -123,6 +123,39 @@ global_route -start_incremental
 # estimate of a routed detour, neither of which sign-off sees.
 est::set_parasitics_src placement
 
+# clock tree helpers
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]}]
+}
+proc output_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+# the nets of the clk tree, from the register clock pins back through buffers and clock gates
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue [lmap pin [all_registers -clock clk -clock_pins] {$block findNet [get_full_name [get_nets -of_objects $pin]]}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        set driver [output_iterm $net]
+        if {$driver eq ""} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK} && [$input getNet] ne "NULL"} {
+                lappend queue [$input getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 # slew and capacitance
 # Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net. This
 # runs again after the timing repair, whose resizing and hold buffers can leave new misses.
@@ -143,8 +176,11 @@ proc buffer_electrical_misses {round} {
         }
         close $stream
     }
+    # the clock tree keeps the kit's own limits, as a buffer at a clock driver would add a level to its branch
+    set clock_nets [lmap net [clock_tree_nets] {$net getName}]
     set count 0
     dict for {name net} $nets {
+        if {$name in $clock_nets} continue
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -163,8 +199,10 @@ proc buffer_electrical_misses {round} {
     return $count
 }
 # Sign-off's extraction read 0.1 ns more slew than this session's on a net around an SRAM strip in run r9, so
-# slews within 10% of the cells' 2.507 ns limit count as misses here. The SRAM pins keep their own lower limits.
+# slews within 10% of the cells' 2.507 ns limit count as misses here, and likewise loads within 10% of 300 fF, as a
+# net of run r11 read 301 fF at sign-off. The SRAM pins keep their own lower limits.
 set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
 set electrical_buffers [buffer_electrical_misses first]
 
 # clock leaves
@@ -177,9 +215,11 @@ proc typical_slew {pin} {
                       [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 4])}]
 }
 # A leaf whose sinks lie across an SRAM strip from its driver reaches them by a long detour. The slow sinks of one
-# leaf move to a copy of the leaf's buffer at their centre, fed from the same net as the original, so that they keep
-# the leaf's insertion delay: a buffer in series after the leaf made them 0.2 ns later than the rest of the tree in
-# run r10. The target sits well below sign-off's 150 ps, because a new buffer changes the leaf's route, and in run
+# leaf move to a new buffer at their centre, which hangs on the tree net of the nearest driver that arrives about one
+# buffer earlier than the sinks and still has a free load, so that they keep their insertion delay. A buffer in
+# series after the leaf made them 0.2 ns later than the rest of the tree in run r10, and a copy of the leaf buffer on
+# the leaf's own input net reached it by the same detour, 0.33 ns late at the fast corner, and broke the fanout limit
+# in run r11. The target sits well below sign-off's 150 ps, because a new buffer changes the leaf's route, and in run
 # r10 sinks that read 130 ps here read up to 185 ps at sign-off.
 set clock_slew_target 0.100
 set slow_sinks {}
@@ -195,50 +235,72 @@ foreach pin [all_registers -clock_pins] {
     puts "repair: clock pin [get_full_name $pin] at $slew ns"
     dict lappend slow_sinks $net_name $pin
 }
-proc is_buffer {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]}]
-}
-set clock_leaves 0
 set dbu [$block getDbUnitsPerMicron]
+# a tap: a tree net driven by a buffer, with its driver's arrival, location and free loads
+set taps {}
+foreach net [clock_tree_nets] {
+    set driver [output_iterm $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads >= 8} continue
+    if {[catch {get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise} arrival]} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set taps [$net getName] [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {8 - $loads}]]
+}
+set clock_buffer_delay 0.12
+set tap_reach 150.0
+set clock_leaves 0
 dict for {net_name pins} $slow_sinks {
-    set net [$block findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
         set group [lrange $pins $first [expr {$first + 7}]]
         set x 0.0
         set y 0.0
+        set arrival 1e9
         foreach pin $group {
             set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
             set x [expr {$x + [$box xMin] / double($dbu)}]
             set y [expr {$y + [$box yMin] / double($dbu)}]
+            set arrival [expr {min($arrival, [get_property $pin arrival_max_rise])}]
         }
         set count [llength $group]
         set x [expr {$x / $count}]
         set y [expr {$y / $count}]
-        if {$driver ne "" && [is_buffer $driver]} {
-            set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$clock_leaves]
-            set leaf [odb::dbNet_create $block clock_leaf_net_$clock_leaves]
-            $leaf setSigType CLOCK
-            [$copy findITerm A] connect [[$driver findITerm A] getNet]
-            [$copy findITerm X] connect $leaf
-            foreach pin $group {
-                set iterm [sta::sta_to_db_pin $pin]
-                $iterm disconnect
-                $iterm connect $leaf
+        set goal [expr {$arrival - $clock_buffer_delay}]
+        set best ""
+        set best_cost 1e9
+        dict for {tap_name tap} $taps {
+            lassign $tap tap_net tap_arrival tap_x tap_y free
+            if {$free <= 0 || $tap_name eq $net_name} continue
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            set miss [expr {abs($tap_arrival - $goal)}]
+            if {$distance > $tap_reach || $miss > 0.15} continue
+            set cost [expr {$miss + $distance * 0.0005}]
+            if {$cost < $best_cost} {
+                set best $tap_name
+                set best_cost $cost
             }
-            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $copy setPlacementStatus PLACED
-        } else {
-            # a clock gate drives this leaf itself, and a gate is not copied
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $group -location [list $x $y] \
-                -buffer_name clock_leaf_$clock_leaves
         }
+        if {$best eq ""} {
+            puts "repair: no tree net within reach of [llength $group] slow sinks of $net_name, left as they are"
+            continue
+        }
+        lassign [dict get $taps $best] tap_net tap_arrival tap_x tap_y free
+        dict set taps $best [list $tap_net $tap_arrival $tap_x $tap_y [expr {$free - 1}]]
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_leaf_$clock_leaves]
+        set leaf [odb::dbNet_create $block clock_leaf_net_$clock_leaves]
+        $leaf setSigType CLOCK
+        [$copy findITerm A] connect $tap_net
+        [$copy findITerm X] connect $leaf
+        foreach pin $group {
+            set iterm [sta::sta_to_db_pin $pin]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        puts [format "repair: %d slow sinks of %s move to a buffer on %s, which arrives at %.3f ns for %.3f" \
+            [llength $group] $net_name $best $tap_arrival $goal]
         incr clock_leaves
     }
 }
