@@ -236,7 +236,26 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_sinks $net_name $pin
 }
 set dbu [$block getDbUnitsPerMicron]
-# a tap: a tree net driven by a buffer, with its driver's arrival, location and free loads
+# The clock gate above a tree net, with the copy number that the clock tree's gate splitting appends dropped, or
+# "free" for the ungated tree: a slow sink only moves to a net of its own gate, or of a copy of it.
+proc gate_domain {net} {
+    while 1 {
+        set driver [output_iterm $net]
+        if {$driver eq ""} {
+            return free
+        }
+        set inst [$driver getInst]
+        if {[string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} {
+            return [regsub {_copy_\d+$} [$inst getName] ""]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return unknown
+        }
+        set net [$input getNet]
+    }
+}
+# a tap: a tree net driven by a buffer, with its driver's arrival, location, free loads and gate
 set taps {}
 foreach net [clock_tree_nets] {
     set driver [output_iterm $net]
@@ -246,12 +265,14 @@ foreach net [clock_tree_nets] {
     if {[catch {get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise} arrival]} continue
     lassign [[$driver getInst] getLocation] x y
     dict set taps [$net getName] [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [expr {8 - $loads}]]
+        [expr {8 - $loads}] [gate_domain $net]]
 }
 set clock_buffer_delay 0.12
 set tap_reach 150.0
 set clock_leaves 0
 dict for {net_name pins} $slow_sinks {
+    set leaf_net [$block findNet $net_name]
+    set domain [expr {$leaf_net eq "NULL" ? "unknown" : [gate_domain $leaf_net]}]
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
         set group [lrange $pins $first [expr {$first + 7}]]
         set x 0.0
@@ -270,8 +291,8 @@ dict for {net_name pins} $slow_sinks {
         set best ""
         set best_cost 1e9
         dict for {tap_name tap} $taps {
-            lassign $tap tap_net tap_arrival tap_x tap_y free
-            if {$free <= 0 || $tap_name eq $net_name} continue
+            lassign $tap tap_net tap_arrival tap_x tap_y free tap_domain
+            if {$free <= 0 || $tap_name eq $net_name || $tap_domain ne $domain || $domain eq "unknown"} continue
             set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
             set miss [expr {abs($tap_arrival - $goal)}]
             if {$distance > $tap_reach || $miss > 0.15} continue
@@ -285,8 +306,8 @@ dict for {net_name pins} $slow_sinks {
             puts "repair: no tree net within reach of [llength $group] slow sinks of $net_name, left as they are"
             continue
         }
-        lassign [dict get $taps $best] tap_net tap_arrival tap_x tap_y free
-        dict set taps $best [list $tap_net $tap_arrival $tap_x $tap_y [expr {$free - 1}]]
+        lassign [dict get $taps $best] tap_net tap_arrival tap_x tap_y free tap_domain
+        dict set taps $best [list $tap_net $tap_arrival $tap_x $tap_y [expr {$free - 1}] $tap_domain]
         set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_leaf_$clock_leaves]
         set leaf [odb::dbNet_create $block clock_leaf_net_$clock_leaves]
         $leaf setSigType CLOCK
@@ -299,8 +320,8 @@ dict for {net_name pins} $slow_sinks {
         }
         $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $copy setPlacementStatus PLACED
-        puts [format "repair: %d slow sinks of %s move to a buffer on %s, which arrives at %.3f ns for %.3f" \
-            [llength $group] $net_name $best $tap_arrival $goal]
+        puts [format "repair: %d slow sinks of %s (%s) move to a buffer on %s, which arrives at %.3f ns for %.3f" \
+            [llength $group] $net_name $domain $best $tap_arrival $goal]
         incr clock_leaves
     }
 }
