@@ -91,6 +91,11 @@ proc clock_network {port} {
         continue
       }
       set inst [$pin instance]
+      # the router's antenna diodes load a clock net without using the clock
+      if {[get_property [get_property $inst liberty_cell] name] eq "sg13g2_antennanp"} {
+        incr ::antenna_diodes
+        continue
+      }
       if {[get_property $pin is_register_clock]} {
         lappend sinks $pin
         dict lappend leaves [get_full_name $net] $pin
@@ -114,7 +119,9 @@ proc clock_network {port} {
 # A tree is built once no sink hangs on the port's own net; before that the clocks stay ideal.
 set tree_built 1
 foreach clock {clk ring_clk} {
+  set ::antenna_diodes 0
   lassign [clock_network $clock] sinks leaves others
+  dict set diodes $clock $::antenna_diodes
   dict set network $clock [list $sinks $leaves $others]
   if {[dict exists $leaves $clock]} {
     set tree_built 0
@@ -225,7 +232,7 @@ foreach clock {clk ring_clk} {
       incr macro_pins
     }
   }
-  say "  $clock sinks include $macro_pins SRAM clock pins"
+  say "  $clock sinks include $macro_pins SRAM clock pins, and its nets carry [dict get $diodes $clock] antenna diodes"
   foreach pin [lrange $others 0 4] {
     say "  $clock also reaches [get_full_name $pin], which is neither a sink nor a tree cell"
     set failed 1
