@@ -472,6 +472,15 @@ ns for the insertion delay, the clock-to-output of the port register and the wir
 edge, and the frozen tree cannot be changed afterwards. The port registers are timed at their ECO sites before the
 tree is frozen.
 
+The tree builder's placement estimate puts the tree about 0.35 ns later than the extracted wires do (run r10), so the
+repair stage after routing sets the branch's final delay. Timed with the extracted wires, it adds buffers in front of
+the branch's root until the port registers lie in the middle of the window from 0.55 ns before the latest other sink
+to 2.05 ns. A register clock pin slower than 100 ps at the typical corner moves to a new buffer at the centre of its
+leaf's slow pins, fed from the nearest tree net below the same clock gate, or a copy of it, that arrives one buffer
+earlier and has a free load within 150 um, so that the pin keeps its insertion delay. Pins with no such net in reach
+stay where they are. An input port net that the repair changes gets a buffer beside its pin, because a port net has
+no driver whose diffusion drains the charge its wires collect.
+
 ``ring_clk`` drives a small tree for the ring, which sits in the engine band below the pin gap.
 
 Each of the engine, the tap unit, the output stage and the ring registers has one ``twill_clock_gate``, the kit's
@@ -636,6 +645,10 @@ followed by the port registers with no logic between them. A placement region of
 centred on the boundary, holds its 35 flops from global placement on. The ECO then moves only the port registers and buffers their
 nets. It adds, resizes or moves at most 3% of the instances, a count to be measured by the ECO run.
 
+The floorplan gives every tied pin a tie cell of its own, nearly all of them on the reset pins of registers without a
+reset. After global placement the tied pins within one 32 um square share a tie cell, up to the fanout limit of eight,
+which removes about three quarters of the tie-high cells. Ties that reach a macro or a port keep their own cell.
+
 
 Power
 -----
@@ -784,14 +797,16 @@ The four-state simulation, ``tb/fourstate/run.sh`` (Icarus with the kit's memory
 from power-up, runs two blocks of traffic whose first outputs read never-written memory words, and then applies each
 reset alone and both together in mid-traffic. It fails on any unknown control output and reports unknown output data
 with its valid high. It passes with 512 outputs and 39 ring bytes and no unknown value of either kind, and it fails with
-``+unknown_reset``, which leaves ``rst_n`` unknown, as it must. The netlist runs, which repeat the bench on the
-synthesized and routed netlists with random memory contents, and writing the workload's activity for power are planned.
+``+unknown_reset``, which leaves ``rst_n`` unknown, as it must. Sign-off's ``gatesim`` repeats the bench on the
+synthesized and routed netlists, and its ``power`` check reads the workload's activity.
 
 The model's schedule report (``python3 -m twill_model.schedule`` in ``model/``) finds in the planned schedule no cycle
 in which two passes share the engine, no double-booked memory port and no data hazard. Its convergence study
 (``python3 study.py``) measures the settled MSE and the feedback gain on the test channels.
 
-The layout checks run on the flow's databases:
+The layout checks run on the repair stage's database, ``build/flow/repair.odb``, as part of ``make signoff``, and
+``scripts/check_floorplan.py`` also runs on the placed database in CI. Results are those of run r12 (*Twill-FDE runs*,
+runs r11 and r12).
 
 .. list-table::
    :header-rows: 1
@@ -801,18 +816,22 @@ The layout checks run on the flow's databases:
      - Content
      - Result
    * - ``scripts/check_floorplan.py``
-     - macro sites, orientation and overlap, pin sides, channels, keep-outs, utilization, scan chains and their
-       clocks, clock gates, routing layers and supply grid
-     - pass on run r5's placement
+     - macro sites, orientation and overlap, pin sides, channels, keep-outs, utilization against 0.62 of the core,
+       scan chains and their clocks, clock gates, routing layers and supply grid
+     - pass, utilization 0.614
    * - ``scripts/clock_report.tcl``
-     - insertion delay and skew of each clock, and the insertion delay to the output port registers, against the
-       section *Clocks*
-     - fail on run r5's tree: 3.90 ns insertion, all of it at the output port registers, and 0.82 ns skew at the
-       slow corner
+     - insertion delay and skew of each clock at the slow and fast corners, and the insertion delay to the output
+       port registers, against the section *Clocks*; antenna diodes on clock nets are counted, any other cell that
+       is neither a sink nor a tree cell fails
+     - pass: 0.581 ns skew at the slow corner and 0.309 ns at the fast, port registers at 1.859 to 1.888 ns
    * - ``scripts/scan_flush.py``
-     - a pattern shifted through every chain of the placed netlist, which must return it at ``scan_out`` after the
-       chain's traced length
-     - pass on run r5's tree for all eight chains
+     - a pattern shifted through every chain of the final netlist, which must return it at ``scan_out`` after the
+       chain's traced length, and the same run with a chain cut, which must fail
+     - pass for all eight chains, and the cut chain fails
+   * - ``scripts/port_registers.tcl``
+     - the output stage's last registers near the east edge, the port registers on leaves of their own, the
+       ``sym_*`` capture registers, and the ECO's 4.0 ns input budget at the present register sites
+     - pass, worst input slack 1.381 ns
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 

@@ -1,11 +1,13 @@
 Flow runs
 =========
 
-Each row is a run of ``make -C flow place`` (or ``cts``) on the RTL of its time, judged with ``make -C flow
-judge``. Slack is at the slow corner with 5% derates and 0.22 ns setup uncertainty, before the clock tree unless
-the stage says otherwise; hold before the tree is not repaired and is listed only for completeness. Overflow is
-from a global route that skips nets of over 100 pins. No run has reached detailed routing, so there is no DRC
-count yet. Area is the placed design area, macros included.
+Each row is a stage of a flow run on the RTL of its time. Placement and clock tree rows are judged with ``make -C
+flow judge``, routed rows with the flow's own reports, and sign-off rows with ``signoff run``. Slack is at the slow
+corner with 5% derates and 0.22 ns setup uncertainty, before the clock tree unless the stage says otherwise; hold
+before the tree is not repaired and is listed only for completeness, and hold after it is at the fast corner.
+Overflow is from a global route that skips nets of over 100 pins in judged rows and from the flow's global route in
+routed rows. DRC counts the sign-off decks' markers, or the detailed router's violations where marked. Area is the
+placed design area, macros included.
 
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 run    stage reached     WNS (ns)  TNS (ns)   hold (ns)   overflow  DRC    area mm2  record
@@ -24,7 +26,25 @@ r6     global route      -0.41     -1.70      n/a         0         n/a    2.02 
 r6     detailed route    +0.22     0.0        71 viol.    0         0      2.02      flow_r6.rst
 r6     sign-off          -0.099    -0.250     -0.100      0         381    2.02      signoff_r6.rst
 r7     clock tree        +0.012    0.0        0.049       n/a       n/a    n/a       cts_r7.rst
+r8     clock tree        +0.190    0.0        0.050       n/a       n/a    n/a       cts_r8.rst
+r9     placement         +0.42     0.0        n/a         0         n/a    1.91      flow_r9.rst
+r9     sign-off, DRC     n/a       n/a        n/a         0         0      2.01      flow_r9.rst
+r9     repair 3          +0.105    0.0        0.083       0         n/a    2.01      flow_r9.rst
+r10    placement         +0.47     0.0        n/a         0         n/a    1.91      signoff_r10.rst
+r10    clock tree        +0.005    0.0        0.050       n/a       n/a    2.04      signoff_r10.rst
+r10    detailed route    +0.01     0.0        n/a         0         0 (r)  2.05      signoff_r10.rst
+r10    sign-off          +0.214    0.0        0.060       0         0      2.05      signoff_r10.rst
+r11    placement         +0.51     0.0        n/a         0         n/a    1.87      signoff_r11.rst
+r11    clock tree        +0.118    0.0        0.049       n/a       n/a    2.00      signoff_r11.rst
+r11    detailed route    +0.07     0.0        n/a         0         0 (r)  2.01      signoff_r11.rst
+r11    sign-off          met       0.0        -0.058      0         n/a    2.01      signoff_r11.rst
+r12    sign-off          +0.161    0.0        0.084       0         0      2.01      signoff_r11.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
+
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r12. It is written by ``make signoff
+RECORD=1``, which passes ``--record`` to ``signoff run``, and later full runs are held within 2% of it.
+
+A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
 
 Run r0 placed the committed top with stand-ins for the units that had not landed, to bring up the macro rows, pins,
 grid and scan stitching; its figures say nothing about the design.
