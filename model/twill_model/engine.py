@@ -29,6 +29,45 @@ def bitrev8(t):
 
 
 BITREV = bitrev8(POSITIONS)
+STANDARD_ORDER = (7, 6, 5, 4, 3, 2, 1, 0)
+
+
+def check_order(order):
+    """A stage order is the partner bit of stages 1 to 8, each bit once."""
+    order = tuple(int(d) for d in order)
+    assert sorted(order) == list(range(8)), order
+    return order
+
+
+def logical_positions(order):
+    """Position of the standard engine that each position of an ordered engine stands for.
+
+    Stage s pairs position bit order[s - 1], which carries the bit 8 - s of the standard position."""
+    order = check_order(order)
+    logical = np.zeros(POINTS, dtype=np.int64)
+    for stage, partner in enumerate(order, start=1):
+        logical |= ((POSITIONS >> partner) & 1) << (8 - stage)
+    return logical
+
+
+def input_index(order):
+    """Time index (or bin, for pass C) that an ordered engine takes at each input position."""
+    return logical_positions(order)
+
+
+def output_index(order):
+    """Bin (or time index, for pass C) that an ordered engine gives at each output position."""
+    return BITREV[logical_positions(order)]
+
+
+def input_position(order):
+    """Input position of each index."""
+    return np.argsort(input_index(order))
+
+
+def output_position(order):
+    """Output position of each index."""
+    return np.argsort(output_index(order))
 
 
 def bit(t, n):
@@ -47,9 +86,9 @@ def twiddle_table():
 COSINE, SINE = twiddle_table()
 
 
-def twiddle_exponents(stage):
+def twiddle_exponents(stage, order=STANDARD_ORDER):
     """Exponent applied after an even stage, per position."""
-    t = POSITIONS
+    t = logical_positions(order)
     if stage == 2:
         return (t & 63) * (bit(t, 7) + 2 * bit(t, 6)) % POINTS
     if stage == 4:
@@ -59,43 +98,40 @@ def twiddle_exponents(stage):
     raise ValueError(stage)
 
 
-def rotation_mask(odd_stage):
+def rotation_mask(odd_stage, order=STANDARD_ORDER):
     """Positions multiplied by -j after an odd stage."""
-    high = 8 - odd_stage
-    return (bit(POSITIONS, high) == 1) & (bit(POSITIONS, high - 1) == 1)
+    order = check_order(order)
+    return (bit(POSITIONS, order[odd_stage - 1]) == 1) & (bit(POSITIONS, order[odd_stage]) == 1)
 
 
-def butterfly(re, im, stage, width):
-    """One SDF stage: sum to the earlier position, difference to the later."""
-    delay = 1 << (8 - stage)
-    shape = re.shape
-    re = re.reshape(shape[:-1] + (POINTS // (2 * delay), 2, delay))
-    im = im.reshape(re.shape)
+def butterfly(re, im, stage, width, order=STANDARD_ORDER):
+    """One SDF stage of delay 2^order[stage - 1]: sum to the earlier position, difference to the later."""
+    delay = 1 << check_order(order)[stage - 1]
+    earlier = POSITIONS[(POSITIONS & delay) == 0]
+    later = earlier + delay
     out_re = np.empty_like(re)
     out_im = np.empty_like(im)
-    out_re[..., 0, :] = re[..., 0, :] + re[..., 1, :]
-    out_im[..., 0, :] = im[..., 0, :] + im[..., 1, :]
-    out_re[..., 1, :] = re[..., 0, :] - re[..., 1, :]
-    out_im[..., 1, :] = im[..., 0, :] - im[..., 1, :]
-    out_re = out_re.reshape(shape)
-    out_im = out_im.reshape(shape)
+    out_re[..., earlier] = re[..., earlier] + re[..., later]
+    out_im[..., earlier] = im[..., earlier] + im[..., later]
+    out_re[..., later] = re[..., earlier] - re[..., later]
+    out_im[..., later] = im[..., earlier] - im[..., later]
     if stage % 2:
         return sat(out_re, width), sat(out_im, width)
     # the largest difference rounds up to one past full scale
     return sat(rnd(out_re, 1), width), sat(rnd(out_im, 1), width)
 
 
-def rotate(re, im, odd_stage, width):
+def rotate(re, im, odd_stage, width, order=STANDARD_ORDER):
     """Trivial -j rotation ahead of an even stage."""
-    mask = rotation_mask(odd_stage)
+    mask = rotation_mask(odd_stage, order)
     new_re = np.where(mask, im, re)
     new_im = np.where(mask, neg(re, width), im)
     return new_re, new_im
 
 
-def twiddle(re, im, stage, width):
+def twiddle(re, im, stage, width, order=STANDARD_ORDER):
     """Multiply every position by W_256^e after an even stage."""
-    e = twiddle_exponents(stage)
+    e = twiddle_exponents(stage, order)
     c = COSINE[e]
     s = SINE[e]
     new_re = sat(rnd(re * c + im * s, 14), width)
@@ -103,8 +139,10 @@ def twiddle(re, im, stage, width):
     return new_re, new_im
 
 
-def transform(re, im, inverse=False, width=14, probes=None):
-    """One engine pass: natural-order input by position, output by position (bin bitrev8(t))."""
+def transform(re, im, inverse=False, width=14, probes=None, order=STANDARD_ORDER):
+    """One engine pass by position: input index input_index(order), output index output_index(order).
+
+    The standard order takes natural input and gives bin bitrev8(t) at position t."""
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
     assert re.shape[-1] == POINTS and re.shape == im.shape
@@ -113,10 +151,10 @@ def transform(re, im, inverse=False, width=14, probes=None):
         im = neg(im, width)
     for stage in range(1, 9):
         if stage % 2 == 0:
-            re, im = rotate(re, im, stage - 1, width)
-        re, im = butterfly(re, im, stage, width)
+            re, im = rotate(re, im, stage - 1, width, order)
+        re, im = butterfly(re, im, stage, width, order)
         if stage in (2, 4, 6):
-            re, im = twiddle(re, im, stage, width)
+            re, im = twiddle(re, im, stage, width, order)
         if probes is not None:
             probes.append((re, im))
     if inverse:
@@ -124,40 +162,85 @@ def transform(re, im, inverse=False, width=14, probes=None):
     return re, im
 
 
-def forward_bins(re, im, width=14):
+def ordered_pass(re, im, inverse, width, order):
+    """Engine pass on natural-order data, fed in the order's input order and returned in natural order."""
+    taken = input_index(order)
+    given = output_position(order)
+    out_re, out_im = transform(np.asarray(re)[..., taken], np.asarray(im)[..., taken], inverse, width, order=order)
+    return out_re[..., given], out_im[..., given]
+
+
+def forward_bins(re, im, width=14, order=STANDARD_ORDER):
     """Forward pass returned in natural bin order."""
-    out_re, out_im = transform(re, im, False, width)
-    return out_re[..., BITREV], out_im[..., BITREV]
+    return ordered_pass(re, im, False, width, order)
 
 
-def inverse_natural(re_bins, im_bins, width=14):
+def inverse_natural(re_bins, im_bins, width=14, order=STANDARD_ORDER):
     """Inverse pass fed in natural bin order, returned in natural time order."""
-    out_re, out_im = transform(re_bins, im_bins, True, width)
-    return out_re[..., BITREV], out_im[..., BITREV]
+    return ordered_pass(re_bins, im_bins, True, width, order)
 
 
-def check(width=14, trials=200, seed=1):
+def check(width=14, trials=200, seed=1, order=STANDARD_ORDER):
     """Compare the engine with numpy.fft, return worst and RMS errors in LSB."""
     generator = np.random.default_rng(seed)
     amplitude = 1 << (width - 3)
     re = generator.integers(-amplitude, amplitude, (trials, POINTS))
     im = generator.integers(-amplitude, amplitude, (trials, POINTS))
     x = re + 1j * im
-    out_re, out_im = forward_bins(re, im, width)
-    back_re, back_im = inverse_natural(re, im, width)
-    loop_re, loop_im = inverse_natural(out_re, out_im, width)
+    out_re, out_im = forward_bins(re, im, width, order)
+    back_re, back_im = inverse_natural(re, im, width, order)
+    loop_re, loop_im = inverse_natural(out_re, out_im, width, order)
+    # every order does the same arithmetic on the same values, so the results must be identical
+    standard = (forward_bins(re, im, width) + inverse_natural(re, im, width)) if order != STANDARD_ORDER else ()
+    identical = all(np.array_equal(a, b) for a, b in zip(standard, (out_re, out_im, back_re, back_im)))
     errors = {
         "forward": out_re + 1j * out_im - np.fft.fft(x, axis=-1) / 16,
         "inverse": back_re + 1j * back_im - np.fft.ifft(x, axis=-1) * 16,
         "inverse(forward)": loop_re + 1j * loop_im - x,
     }
-    return {name: (np.max(np.abs(e)), np.sqrt(np.mean(np.abs(e) ** 2)), np.max(np.abs(e[..., 1:])))
-            for name, e in errors.items()}
+    return identical, {name: (np.max(np.abs(e)), np.sqrt(np.mean(np.abs(e) ** 2)), np.max(np.abs(e[..., 1:])))
+                       for name, e in errors.items()}
+
+
+REVISED_ORDER = (0, 7, 4, 2, 3, 5, 6, 1)
+
+
+def delays(order):
+    """Stage delays of an order, stage 1 first."""
+    return tuple(1 << d for d in check_order(order))
+
+
+def parse_order(text):
+    """Stage order from stage delays such as 1,128,16,4,8,32,64,2."""
+    values = [int(value) for value in text.split(",")]
+    assert all(value > 0 and value & (value - 1) == 0 for value in values), text
+    return check_order(value.bit_length() - 1 for value in values)
 
 
 if __name__ == "__main__":
+    import argparse
+
+    parser = argparse.ArgumentParser(description="Check the engine against numpy.fft for widths 13 to 16.")
+    parser.add_argument("--delays", action="append", type=parse_order,
+                        help="stage delays, stage 1 first, e.g. 1,128,16,4,8,32,64,2 (repeatable)")
+    parser.add_argument("--natural-input", action="store_true",
+                        help="feed an ordered engine in natural order, which the check must fail")
+    arguments = parser.parse_args()
+    orders = arguments.delays or [STANDARD_ORDER, REVISED_ORDER]
+    if arguments.natural_input:
+        input_index = lambda order: POSITIONS
+    failed = False
     # half-up rounding in the even stages leaves a bias that gathers in bin 0 (time 0 after the loop)
-    for width in range(13, 17):
-        for name, (worst, rms, worst_rest) in check(width).items():
-            print(f"width {width} {name:17s} worst {worst:5.2f} LSB, rms {rms:4.2f} LSB, worst outside 0 {worst_rest:5.2f} LSB")
-            assert rms < 2.5 and worst < 16 and worst_rest < 12
+    for order in orders:
+        for width in range(13, 17):
+            identical, results = check(width, order=order)
+            if not identical:
+                print(f"delays {delays(order)} width {width} differs from the standard order FAIL")
+                failed = True
+            for name, (worst, rms, worst_rest) in results.items():
+                good = rms < 2.5 and worst < 16 and worst_rest < 12
+                failed |= not good
+                print(f"delays {delays(order)} width {width} {name:17s} worst {worst:5.2f} LSB, rms {rms:4.2f} LSB, "
+                      f"worst outside 0 {worst_rest:5.2f} LSB" + ("" if good else " FAIL"))
+    if failed:
+        raise SystemExit("engine check failed")
