@@ -9,6 +9,7 @@ PASS_DELAY = POINTS - 1 + ENGINE_LATENCY
 SLOT_CYCLES = 7
 SLOT_CLOSE = 4
 APPLY_LEAD = 7
+WINDOW_READ_LEAD = 3
 UPDATE_READ_LEAD = 3
 UPDATE_WRITE_DELAY = 6
 REORDER_TO_DECISION = 5
@@ -66,7 +67,7 @@ class Plan:
 
     def first_strobe(self):
         """Cycle of the first strobe (slot 0) relative to phase 0 of period 0."""
-        last_read = self.a_start - 3 + POINTS - 1 - PERIOD * self.a_lead
+        last_read = self.a_start - WINDOW_READ_LEAD + POINTS - 1 - PERIOD * self.a_lead
         last_written = SLOT_CYCLES * (HALF - 1) + SLOT_CLOSE
         return last_read - 1 - last_written
 
@@ -124,7 +125,7 @@ def accesses(plan, periods):
         for n in range(POINTS):
             slot = HALF * (block - 1) + n
             if slot >= 0:
-                add(base + plan.a_start - 3 + n, "rx_window", "b", False, slot % POINTS,
+                add(base + plan.a_start - WINDOW_READ_LEAD + n, "rx_window", "b", False, slot % POINTS,
                     [((slot % POINTS,), ("slot", slot))], f"A({block}) window {n}")
 
         # engine delay lines run every cycle
