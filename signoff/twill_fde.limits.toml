@@ -54,3 +54,8 @@ max = 1100
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3365000
+max = 3365400

@@ -38,12 +38,33 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizers"
 
-# The specification budgets the symbol, output and ring ports; the scan ports and every port's driver and load take
-# the project's own figures, which the constraints use as well.
+# The specification budgets the symbol, output and ring ports in func. The entries below give the same SDC budgets
+# in shift, where clk runs at 40 ns, and the scan ports' own 40% of their clock's period in both modes.
+[[timing.port]]
+name = ["sym_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# every port's driver and load, which the constraints assume as well
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
