@@ -213,9 +213,15 @@ proc finish_clock_tree {} {
   set leaf_size 8
   set skew_limit 0.6
   set skew_margin 0.05
-  set sram_early 0.2
-  set sram_earliest 0.28
-  set port_arrival 2.09
+  set sram_early 0.1
+  set sram_earliest 0.18
+  # With extracted wires the tree arrives about 0.35 ns earlier than this placement estimate, and the out_* branch
+  # about 0.45 ns earlier (runs r10 to r12). The branch aims 0.15 ns below the registers' mean as extracted, inside
+  # sign-off's 0.3 ns window around that mean, and below the 2.1 ns insertion that the ECO's output budget allows.
+  set branch_bias 0.10
+  set port_insertion_limit [expr {2.1 + 0.45}]
+  set port_lead 0.15
+  set port_window 0.3
   set removable_distance 150.0
   set repeater_distance 300.0
   if {[info exists ::env(CTS_BUF_DISTANCE)]} {
@@ -237,7 +243,7 @@ proc finish_clock_tree {} {
         continue
       }
       set items [lmap iterm $loads {list {*}[instance_centre [$iterm getInst]] $iterm}]
-      foreach group [location_groups $items $leaf_size] {
+      foreach group [area_groups $items $leaf_size] {
         incr split
         set output [odb::dbNet_create $block "clock_split_$split"]
         foreach item $group {
@@ -352,6 +358,7 @@ proc finish_clock_tree {} {
     }
   }
   set latest [tcl::mathfunc::max {*}$registers {*}$srams]
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   puts [format "clock tree: %d wide nets split, %d balancing buffers removed; registers %.3f to %.3f ns (mean %.3f),\
     SRAM clock pins %.3f to %.3f ns" $split [llength $removed] [tcl::mathfunc::min {*}$registers] \
     [tcl::mathfunc::max {*}$registers] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
@@ -365,9 +372,12 @@ proc finish_clock_tree {} {
     }
   }
   if {[llength $registers]} {
-    set port_floor [expr {$latest - $skew_limit + 0.005}]
-    set goal [expr {$port_arrival - 0.05}]
-    puts [format "port registers: latest sink %.3f ns, branch window %.3f to %.3f ns" $latest $port_floor $port_arrival]
+    set port_floor [expr {max($latest - $skew_limit + $skew_margin, $register_mean - $port_window + $skew_margin) \
+      + $branch_bias}]
+    set port_arrival [expr {min($port_insertion_limit, $register_mean + $skew_margin)}]
+    set goal [expr {$register_mean - $port_lead + $branch_bias}]
+    puts [format "port registers: latest sink %.3f ns, branch window %.3f to %.3f ns, goal %.3f ns" $latest \
+      $port_floor $port_arrival $goal]
     set taps {}
     foreach buffer [lsort -unique [concat {*}[lmap sink [lindex [clock_tree $clock_port] 0] {lindex $sink 1}]]] {
       set net [[$buffer findITerm X] getNet]
@@ -438,8 +448,90 @@ proc finish_clock_tree {} {
   }
 }
 
+# whether the straight line between two points passes through one of the boxes
+proc crosses_box {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    set low 0.0
+    set high 1.0
+    foreach start [list $x0 $y0] end [list $x1 $y1] lower [lrange $box 0 1] upper [lrange $box 2 3] {
+      set step [expr {double($end - $start)}]
+      if {$step == 0.0} {
+        if {$start <= $lower || $start >= $upper} {
+          set high -1.0
+        }
+        continue
+      }
+      set a [expr {($lower - $start) / $step}]
+      set b [expr {($upper - $start) / $step}]
+      set low [expr {max($low, min($a, $b))}]
+      set high [expr {min($high, max($a, $b))}]
+    }
+    if {$low < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Register clock pins that lie across an SRAM from their leaf buffer move to a copy of that buffer beside them, fed
+# from the buffer's own input, so that they keep its insertion delay and no leaf wire runs around a strip. The
+# input net must have room under the fanout limit of 8; a leaf that finds none is reported and left.
+proc split_leaves_across_macros {} {
+  set block [ord::get_db_block]
+  set slabs [free_rectangles]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set copies 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      continue
+    }
+    lassign [instance_centre $driver] driver_x driver_y
+    set areas [dict create]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [instance_centre $inst] x y
+      if {[crosses_box $driver_x $driver_y $x $y $macros]} {
+        dict lappend areas [free_rectangle $slabs $x $y] [list $x $y $iterm]
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    dict for {area group} $areas {
+      if {[llength [net_loads $input]] >= 8} {
+        puts "clock leaves: [llength $group] sinks of [$net getName] lie across an SRAM and its input net is full"
+        incr left
+        continue
+      }
+      incr copies
+      set output [odb::dbNet_create $block "clock_leaf_copy_$copies"]
+      $output setSigType CLOCK
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $output
+      }
+      place_buffer [$driver getMaster] "clock_leaf_copy_buffer_$copies" $input $output [group_centre $group]
+    }
+  }
+  puts "clock leaves: $copies copies for sinks across an SRAM, $left leaves left"
+}
+
 if {[info procs location_groups] ne ""} {
   finish_clock_tree
+  split_leaves_across_macros
+  estimate_parasitics -placement
   detailed_placement
   estimate_parasitics -placement
 }

@@ -11,22 +11,87 @@ proc instance_centre {inst} {
 }
 
 # Splits {x y item} triples into groups of at most limit, cutting the longer side of their extent in proportion to
-# the groups that fall on each side, so that the groups come out even and compact.
+# the groups that fall on each side, so that the groups come out even and compact. A group wider or taller than
+# 200 um is cut in two as well: the tree builder gives a scattered group leaves that reach across it.
 proc location_groups {items limit} {
   set count [llength $items]
   set parts [expr {($count + $limit - 1) / $limit}]
-  if {$parts <= 1} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$parts <= 1} {
+    if {$count < 2 || max($width, $height) <= [ord::microns_to_dbu 200.0]} {
+      return [list $items]
+    }
+    set parts 2
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
   set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
   return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
     [location_groups [lrange $sorted $cut end] $limit]]
+}
+
+# The SRAM strips cut the core into free rectangles: horizontal slabs between the strips' top and bottom edges, each
+# split at the strips that cross it. A group of sinks from one rectangle has its centre, and every branch point the
+# tree builder puts between them, inside that rectangle, so that no clock wire has to run around a strip.
+proc free_rectangles {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  set edges [list [$core yMin] [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend edges [$box yMin] [$box yMax]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set slabs {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set cuts {}
+    foreach macro $macros {
+      lassign $macro x0 bottom x1 top
+      if {$bottom < $y1 && $top > $y0} {
+        lappend cuts $x1
+      }
+    }
+    lappend slabs [list $y1 [lsort -integer $cuts]]
+  }
+  return $slabs
+}
+
+proc free_rectangle {slabs x y} {
+  set index 0
+  foreach slab $slabs {
+    lassign $slab top cuts
+    if {$y < $top || $index == [llength $slabs] - 1} {
+      set column 0
+      foreach cut $cuts {
+        if {$x >= $cut} {
+          incr column
+        }
+      }
+      return "$index,$column"
+    }
+    incr index
+  }
+}
+
+# location_groups within each free rectangle
+proc area_groups {items limit} {
+  set slabs [free_rectangles]
+  set areas [dict create]
+  foreach item $items {
+    dict lappend areas [free_rectangle $slabs [lindex $item 0] [lindex $item 1]] $item
+  }
+  set groups {}
+  foreach area [lsort [dict keys $areas]] {
+    lappend groups {*}[location_groups [dict get $areas $area] $limit]
+  }
+  return $groups
 }
 
 proc group_centre {group} {
@@ -93,7 +158,7 @@ foreach gate $gates {
       lappend loads [list {*}[instance_centre [$iterm getInst]] $iterm]
     }
   }
-  set groups [location_groups $loads $gate_registers]
+  set groups [area_groups $loads $gate_registers]
   puts "clock gate [$gate getName]: [llength $loads] registers in [llength $groups] groups"
   set index 0
   foreach group $groups {

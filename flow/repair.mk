@@ -13,12 +13,18 @@ repair: final
 $(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl
 	$(MAKE) --no-print-directory do-repair
 
-# the extraction takes a session of its own, as it leaves wires that the router refuses
+# The extraction takes a session of its own, as it leaves wires that the router refuses. The second round reads
+# the first round's result, so that the nets it laid again are judged by their extracted wires.
 do-repair:
-	REPAIR_SOURCE=$(RESULTS) REPAIR_STEP=extract \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_extract
-	REPAIR_SOURCE=$(RESULTS) REPAIR_STEP=repair \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_repair
+	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=extract \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_extract
+	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=repair \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_repair
+	cp $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_0_1_repaired.odb
+	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_1_repaired.odb REPAIR_ROUND=2 REPAIR_STEP=extract \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_extract
+	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_1_repaired.odb REPAIR_ROUND=2 REPAIR_STEP=repair \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_repair
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	$(REPAIR_ORFS) do-6_report do-gds
 	cp $(REPAIR_RESULTS)/6_final.odb $(BUILD)/repair.odb

@@ -1,6 +1,10 @@
 # Repair after routing: the finished database is timed with its extracted wires at every corner, the last slack,
-# slew, capacitance and clock-pin slew misses are mended in place, and only the nets that changed are routed again.
+# slew and capacitance misses are mended in place, and only the nets that changed are routed again. The clock tree
+# is left as the tree stage built it. make runs the stage twice, the second round on the first round's result, so
+# that the nets which the first round laid again are judged by their extracted wires and not by a placement
+# estimate, which missed a detour around the middle SRAM row by 36 fF in run r12.
 set source $::env(REPAIR_SOURCE)
+set round $::env(REPAIR_ROUND)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
@@ -14,7 +18,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
-read_db $source/6_final.odb
+read_db $source/$::env(REPAIR_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {$::env(REPAIR_STEP) eq "extract"} {
@@ -50,16 +54,16 @@ if {$::env(REPAIR_STEP) eq "extract"} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_0_extracted.spef
+    write_spef $results/6_0_${round}_extracted.spef
 
     # The kit's rules are nominal: like sign-off, scale the capacitance by 1.12 at the slow corner and 0.88 at the fast.
-    set stream [open $results/6_0_extracted.spef]
+    set stream [open $results/6_0_${round}_extracted.spef]
     set spef [read $stream]
     close $stream
     set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
     foreach corner $corners {
         set scale [dict get $capacitance_scale $corner]
-        set stream [open $results/6_0_$corner.spef w]
+        set stream [open $results/6_0_${round}_$corner.spef w]
         puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
         close $stream
     }
@@ -69,7 +73,7 @@ if {$::env(REPAIR_STEP) eq "extract"} {
 
 proc read_extracted {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::results/6_0_$corner.spef
+        read_spef -corner $corner $::results/6_0_${::round}_$corner.spef
     }
 }
 read_extracted
@@ -159,11 +163,11 @@ proc clock_tree_nets {} {
 # slew and capacitance
 # Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net. This
 # runs again after the timing repair, whose resizing and hold buffers can leave new misses.
-proc buffer_electrical_misses {round} {
+proc buffer_electrical_misses {pass} {
     set block [ord::get_db_block]
     set nets {}
     foreach corner $::corners {
-        set report $::reports/6_0_electrical_${round}_$corner.rpt
+        set report $::reports/6_0_${::round}_electrical_${pass}_$corner.rpt
         report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
         set stream [open $report]
         while {[gets $stream line] >= 0} {
@@ -193,7 +197,7 @@ proc buffer_electrical_misses {round} {
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
         puts "repair: net $name gets a buffer at its driver [[$driver getInst] getName]"
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
-            -buffer_name electrical_${round}_$count
+            -buffer_name electrical_${::round}_${pass}_$count
         incr count
     }
     return $count
@@ -204,177 +208,6 @@ proc buffer_electrical_misses {round} {
 set_max_transition 2.25 [current_design]
 set_max_capacitance 0.27 [current_design]
 set electrical_buffers [buffer_electrical_misses first]
-
-# clock leaves
-# Sign-off holds register clock pins to 150 ps at the typical corner. The slew property gives the worst corner, so
-# the candidates are read again at the typical one.
-proc typical_slew {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set scene [sta::find_scene typ]
-    return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 4],
-                      [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 4])}]
-}
-# A leaf whose sinks lie across an SRAM strip from its driver reaches them by a long detour. The slow sinks of one
-# leaf move to a new buffer at their centre, which hangs on the tree net of the nearest driver that arrives about one
-# buffer earlier than the sinks and still has a free load, so that they keep their insertion delay. A buffer in
-# series after the leaf made them 0.2 ns later than the rest of the tree in run r10, and a copy of the leaf buffer on
-# the leaf's own input net reached it by the same detour, 0.33 ns late at the fast corner, and broke the fanout limit
-# in run r11. The target sits well below sign-off's 150 ps, because a new buffer changes the leaf's route, and in run
-# r10 sinks that read 130 ps here read up to 185 ps at sign-off.
-set clock_slew_target 0.100
-set slow_sinks {}
-foreach pin [all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    # the out_* port registers keep the branch that the tree built for the ECO
-    set net_name [get_full_name [get_nets -of_objects $pin]]
-    if {[string match "port_clock_*" $net_name]} continue
-    if {[get_property $pin slew_max] <= $clock_slew_target} continue
-    set slew [typical_slew $pin]
-    if {$slew <= $clock_slew_target} continue
-    puts "repair: clock pin [get_full_name $pin] at $slew ns"
-    dict lappend slow_sinks $net_name $pin
-}
-set dbu [$block getDbUnitsPerMicron]
-# The clock gate above a tree net, with the copy number that the clock tree's gate splitting appends dropped, or
-# "free" for the ungated tree: a slow sink only moves to a net of its own gate, or of a copy of it.
-proc gate_domain {net} {
-    while 1 {
-        set driver [output_iterm $net]
-        if {$driver eq ""} {
-            return free
-        }
-        set inst [$driver getInst]
-        if {[string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} {
-            return [regsub {_copy_\d+$} [$inst getName] ""]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return unknown
-        }
-        set net [$input getNet]
-    }
-}
-# a tap: a tree net driven by a buffer, with its driver's arrival, location, free loads and gate
-set taps {}
-foreach net [clock_tree_nets] {
-    set driver [output_iterm $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads >= 8} continue
-    if {[catch {get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise} arrival]} continue
-    lassign [[$driver getInst] getLocation] x y
-    dict set taps [$net getName] [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [expr {8 - $loads}] [gate_domain $net]]
-}
-set clock_buffer_delay 0.12
-set tap_reach 150.0
-set clock_leaves 0
-dict for {net_name pins} $slow_sinks {
-    set leaf_net [$block findNet $net_name]
-    set domain [expr {$leaf_net eq "NULL" ? "unknown" : [gate_domain $leaf_net]}]
-    for {set first 0} {$first < [llength $pins]} {incr first 8} {
-        set group [lrange $pins $first [expr {$first + 7}]]
-        set x 0.0
-        set y 0.0
-        set arrival 1e9
-        foreach pin $group {
-            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-            set x [expr {$x + [$box xMin] / double($dbu)}]
-            set y [expr {$y + [$box yMin] / double($dbu)}]
-            set arrival [expr {min($arrival, [get_property $pin arrival_max_rise])}]
-        }
-        set count [llength $group]
-        set x [expr {$x / $count}]
-        set y [expr {$y / $count}]
-        set goal [expr {$arrival - $clock_buffer_delay}]
-        set best ""
-        set best_cost 1e9
-        dict for {tap_name tap} $taps {
-            lassign $tap tap_net tap_arrival tap_x tap_y free tap_domain
-            if {$free <= 0 || $tap_name eq $net_name || $tap_domain ne $domain || $domain eq "unknown"} continue
-            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-            set miss [expr {abs($tap_arrival - $goal)}]
-            if {$distance > $tap_reach || $miss > 0.15} continue
-            set cost [expr {$miss + $distance * 0.0005}]
-            if {$cost < $best_cost} {
-                set best $tap_name
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            puts "repair: no tree net within reach of [llength $group] slow sinks of $net_name, left as they are"
-            continue
-        }
-        lassign [dict get $taps $best] tap_net tap_arrival tap_x tap_y free tap_domain
-        dict set taps $best [list $tap_net $tap_arrival $tap_x $tap_y [expr {$free - 1}] $tap_domain]
-        set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_leaf_$clock_leaves]
-        set leaf [odb::dbNet_create $block clock_leaf_net_$clock_leaves]
-        $leaf setSigType CLOCK
-        [$copy findITerm A] connect $tap_net
-        [$copy findITerm X] connect $leaf
-        foreach pin $group {
-            set iterm [sta::sta_to_db_pin $pin]
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $copy setPlacementStatus PLACED
-        puts [format "repair: %d slow sinks of %s (%s) move to a buffer on %s, which arrives at %.3f ns for %.3f" \
-            [llength $group] $net_name $domain $best $tap_arrival $goal]
-        incr clock_leaves
-    }
-}
-
-# port register branch
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
-# The tree builder's placement estimate put the out_* branch near 2.0 ns, but with extracted wires the whole tree
-# arrives about 0.35 ns earlier and the branch 0.45 ns earlier, which left it 0.94 ns from the latest sink in run
-# r10. Buffers in front of the branch's root bring it back inside the skew limit, and below the 2.1 ns that the
-# ECO's output budget allows it, one buffer at a time with the timing read again after each.
-set clock_skew_limit 0.6
-set port_insertion_limit 2.1
-set clock_margin 0.05
-proc clock_sink_arrivals {} {
-    set ports {}
-    set others {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string match "port_clock_*" [get_full_name [get_nets -of_objects $pin]]]} {
-            lappend ports $arrival
-        } else {
-            lappend others $arrival
-        }
-    }
-    return [list $ports $others]
-}
-set port_buffers 0
-set step 0.15
-set root [$block findInst port_clock_root_buffer]
-if {$root ne "NULL"} {
-    lassign [$root getLocation] root_x root_y
-    while {$port_buffers < 6} {
-        lassign [clock_sink_arrivals] ports others
-        set floor [expr {[tcl::mathfunc::max {*}$others] - $clock_skew_limit + $clock_margin}]
-        set ceiling [expr {min($port_insertion_limit, [tcl::mathfunc::min {*}$others] + $clock_skew_limit) \
-            - $clock_margin}]
-        set low [tcl::mathfunc::min {*}$ports]
-        set high [tcl::mathfunc::max {*}$ports]
-        if {$port_buffers} {
-            set step [expr {$low - $last_low}]
-        }
-        puts [format "repair: port registers at %.3f to %.3f ns, window %.3f to %.3f ns" $low $high $floor $ceiling]
-        # the branch goes to the middle of the window, as the sign-off extraction differs from this one by some ps
-        if {$low >= $floor && $low + $step / 2 >= ($floor + $ceiling) / 2} break
-        if {$high + $step > $ceiling} break
-        set last_low $low
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$root findITerm A] getNet] getName] \
-            -location [list [microns $root_x] [microns $root_y]] -buffer_name port_clock_delay_$port_buffers
-        incr port_buffers
-    }
-}
 
 # setup, then hold with its margin, at every corner
 # The margins cover the placement estimate of the nets that change, which missed a routed detour by 0.13 ns of
@@ -390,6 +223,7 @@ incr electrical_buffers [buffer_electrical_misses second]
 # same layout, so each input port net that the repair changed gets a buffer beside its pin, and only a short wire
 # stays on the port.
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 set edge_clearance [expr {round(3.0 * $dbu)}]
 set port_inputs 0
 foreach bterm [$block getBTerms] {
@@ -401,8 +235,8 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_clearance), [$core xMax] - 4 * $edge_clearance)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_clearance), [$core yMax] - 2 * $edge_clearance)}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_input_$port_inputs]
-    set loads [odb::dbNet_create $block port_input_net_$port_inputs]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_input_${round}_$port_inputs]
+    set loads [odb::dbNet_create $block port_input_net_${round}_$port_inputs]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $loads
@@ -444,25 +278,25 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-puts "repair: [llength $held] cells held, $electrical_buffers drivers and $clock_leaves clock leaves buffered, $port_buffers port clock buffers, $port_inputs input ports buffered, $rerouted nets to route again"
+puts "repair: [llength $held] cells held, $electrical_buffers drivers buffered, $port_inputs input ports buffered, $rerouted nets to route again"
 global_route -end_incremental
 
 # route
 # detailed_route reads the thread count of the session
-detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_0_${round}_repair_drc.rpt -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/6_0_${round}_repair_drc.rpt -verbose 1
     incr antenna_rounds
 }
 # Diodes could not mend a port net of run r10 that runs 160 um on Metal2 down the pin gap to a hold buffer: a
 # jumper to a higher layer cuts the wire instead.
 if {[check_antennas]} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/6_0_repair_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/6_0_${round}_repair_drc.rpt -verbose 1
 }
-check_antennas -report_file $reports/6_0_repair_antennas.log
+check_antennas -report_file $reports/6_0_${round}_repair_antennas.log
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
