@@ -462,8 +462,7 @@ Clock uncertainty is 220 ps for setup and 50 ps for hold in both modes. Timing i
 ``clk`` enters at the north pin gap and a trunk feeds the engine band and the tap band. Its insertion delay is at most
 2.7 ns and its skew at most 0.6 ns over every sink, macro clock pins included. Leaf clusters hold at most eight sinks.
 The macro clocks may arrive up to 0.3 ns early to give the macro inputs their hold time (0.85 to 1.03 ns at the slow
-corner), the remainder being closed by one or two delay cells per input. The flow aims them 0.2 ns before the
-registers' mean arrival. The read path keeps about 1.1 ns of slack at the slow corner with the capture flop at the
+corner), the remainder being closed by one or two delay cells per input. The read path keeps about 1.1 ns of slack at the slow corner with the capture flop at the
 macro pins (an estimate from the kit's slow liberty).
 
 The output port registers sit on a branch of their own, five leaves of seven registers, and the base tree caps the
@@ -472,14 +471,22 @@ ns for the insertion delay, the clock-to-output of the port register and the wir
 edge, and the frozen tree cannot be changed afterwards. The port registers are timed at their ECO sites before the
 tree is frozen.
 
-The tree builder's placement estimate puts the tree about 0.35 ns later than the extracted wires do (run r10), so the
-repair stage after routing sets the branch's final delay. Timed with the extracted wires, it adds buffers in front of
-the branch's root until the port registers lie in the middle of the window from 0.55 ns before the latest other sink
-to 2.05 ns. A register clock pin slower than 100 ps at the typical corner moves to a new buffer at the centre of its
-leaf's slow pins, fed from the nearest tree net below the same clock gate, or a copy of it, that arrives one buffer
-earlier and has a free load within 150 um, so that the pin keeps its insertion delay. Pins with no such net in reach
-stay where they are. An input port net that the repair changes gets a buffer beside its pin, because a port net has
-no driver whose diffusion drains the charge its wires collect.
+The SRAM strips cut the core into free rectangles: horizontal slabs between the strips' edges, each split at the
+strips that cross it. The flow splits each clock gate into copies of at most 32 registers that lie in one free
+rectangle and within 200 um of each other, so that the tree builder's branch points below a copy fall inside that
+rectangle and no leaf wire runs around a strip. A register whose leaf buffer still lies across an SRAM after the
+tree is built moves to a copy of that buffer beside it, fed from the buffer's own input, which keeps its insertion
+delay. No clock cell is added or moved after routing.
+
+The tree builder's placement estimate puts the tree about 0.35 ns later, and the ``out_*`` branch about 0.45 ns later,
+than the extracted wires do (runs r10 to r12). The tree stage therefore builds the branch 0.05 ns below the registers'
+mean by estimate, which is 0.15 ns below it as extracted, inside sign-off's window of 0.3 ns around the mean and under
+the 2.1 ns that the ECO's output budget allows. The SRAM clock pins aim 0.1 ns, and at most 0.18 ns, before the
+registers' mean.
+
+The repair stage after routing runs twice, the second round on the first round's result, so that every net which the
+first round laid again is timed by its extracted wires. An input port net that the repair changes gets a buffer
+beside its pin, because a port net has no driver whose diffusion drains the charge its wires collect.
 
 ``ring_clk`` drives a small tree for the ring, which sits in the engine band below the pin gap.
 
@@ -488,10 +495,10 @@ Each of the engine, the tap unit, the output stage and the ring registers has on
 output stage's in phases 260 to 645, the tap unit's while the sequencer runs, and the ring registers' on any accepted
 byte or crossing activity.
 
-The flow splits each gate into copies of at most 32 registers, grouped by location, each copy beside its group and
-driven by the gate's own enable and test enable. The tree builder balances a tree behind one large gate against the
-free registers only with long chains of delay buffers at the root, and the copies keep every gated tree short. The
-copies are functionally the gate itself, so the netlist stays equivalent to the synthesized one.
+Each copy of a gate sits beside its group and is driven by the gate's own enable and test enable. The tree builder
+balances a tree behind one large gate against the free registers only with long chains of delay buffers at the root,
+and the copies keep every gated tree short. The copies are functionally the gate itself, so the netlist stays
+equivalent to the synthesized one.
 
 Configuration crosses from ``ring_clk`` to ``clk``, and status back, each as one bundle with a four-phase request and
 acknowledge through ``twill_synchronizer``. No other signal crosses. Every crossing path is limited with ``set_max_delay
