@@ -5,7 +5,8 @@ from multiprocessing import Pool
 import numpy as np
 
 from twill_model.engine import delays, input_position, output_position, parse_order
-from twill_model.schedule import (APPLY_LEAD, HALF, PASS_DELAY, PERIOD, POINTS, REORDER_TO_DECISION,
+from twill_model.schedule import (RevisedPlan, data_hazards, port_conflicts, revised_accesses, revised_latencies,
+                                  APPLY_LEAD, HALF, PASS_DELAY, PERIOD, POINTS, REORDER_TO_DECISION,
                                   REORDER_TO_PORT, SLOT_CLOSE, SLOT_CYCLES, WINDOW_READ_LEAD)
 
 PAIRS = np.arange(HALF, POINTS, 2)
@@ -45,11 +46,51 @@ def bounds(order):
                 latency=latency, last_strobe=last_strobe, port_first=port_first)
 
 
+def trial(order, b_start, port_start, periods):
+    plan = RevisedPlan(order=tuple(order), b_start=b_start, port_start=port_start)
+    accesses, statistics = revised_accesses(plan, periods)
+    if port_conflicts(accesses) or data_hazards(accesses):
+        return None
+    return dict(placed=max(revised_latencies(plan, accesses, periods)), b_start=b_start, port_start=port_start,
+                pauses=max(statistics["pauses"].values(), default=0), update_end=max(statistics["update_end"].values()))
+
+
+def placed(order, periods=5, extra=128):
+    """Earliest output start at which the cycle model of the revised memory plan shows no double-booked port and no
+    hazard, with B(m) at its latest start or up to two cycles earlier. Later outputs only free the banks, so the
+    start is found by bisection and then confirmed one cycle earlier."""
+    r = bounds(order)
+    best = None
+    if r["feasible"]:
+        for b_shift in range(3):
+            b_start = r["b_latest"] - b_shift
+            if b_start - POINTS < POINTS or b_start < r["b_earliest"]:
+                continue
+            low, high = r["port_first"] - PERIOD, r["port_first"] - PERIOD + extra
+            found = trial(order, b_start, high, periods)
+            if found is None:
+                continue
+            while high - low > 1:
+                middle = (low + high) // 2
+                result = trial(order, b_start, middle, periods)
+                if result is None:
+                    low = middle
+                else:
+                    high, found = middle, result
+            if trial(order, b_start, found["port_start"] - 1, periods) is not None:
+                found["monotonic"] = False
+            if best is None or found["placed"] < best["placed"]:
+                best = found
+    return dict(r, placed=None) if best is None else dict(r, **best)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Latency of every engine stage order under the revised pass order.")
     parser.add_argument("--best", type=int, default=12, help="orders to list")
     parser.add_argument("--delays", type=parse_order, help="report one order only, e.g. 1,128,16,4,8,32,64,2")
     parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--place", type=int, default=0, help="place the memory plan for this many of the best orders")
+    parser.add_argument("--place-under", type=int, help="place the memory plan for every order under this latency")
     arguments = parser.parse_args()
     if arguments.delays:
         results = [bounds(arguments.delays)]
@@ -65,6 +106,19 @@ def main():
     if feasible:
         latencies = np.array([r["latency"] for r in feasible])
         print(f"  feasible orders at or under 1,100 cycles: {np.sum(latencies <= 1100)}")
+    if arguments.place_under:
+        arguments.place = sum(r["latency"] < arguments.place_under for r in feasible)
+    if arguments.place:
+        with Pool(arguments.processes) as pool:
+            results = pool.map(placed, [r["order"] for r in feasible[:arguments.place]])
+        print(f"memory plan placed for the best {arguments.place} orders:")
+        for r in sorted(results, key=lambda r: (r["placed"] is None, r["placed"] or 0, r["order"])):
+            text = "none within the offsets tried" if r["placed"] is None else (
+                f"latency {r['placed']}, B at {r['b_start']}, first output at phase {r['port_start']}, "
+                f"update pauses {r['pauses']}, last update read {r['update_end']}")
+            if r.get("monotonic") is False:
+                text += ", though one cycle earlier also passes"
+            print(f"  delays {','.join(str(d) for d in delays(r['order'])):26s} ports alone {r['latency']}, placed: {text}")
 
 
 if __name__ == "__main__":

@@ -202,7 +202,7 @@ def check(width=14, trials=200, seed=1, order=STANDARD_ORDER):
                        for name, e in errors.items()}
 
 
-REVISED_ORDER = (0, 7, 4, 2, 3, 5, 6, 1)
+REVISED_ORDER = (0, 2, 4, 7, 6, 5, 3, 1)
 
 
 def delays(order):

@@ -1,5 +1,9 @@
-from collections import defaultdict
+from collections import defaultdict, deque
 from dataclasses import dataclass, field
+
+import numpy as np
+
+from .engine import REVISED_ORDER, delays, input_index, input_position, output_index, output_position
 
 PERIOD = 896
 POINTS = 256
@@ -332,10 +336,352 @@ def report(plan, name, periods=4):
     return conflicts, hazards, overlaps
 
 
+UPDATE_READ_TO_WRITE = UPDATE_READ_LEAD + UPDATE_WRITE_DELAY
+STEADY_MODES = {-1: "initialise", 0: "hold", 1: "hold"}
+CHANGING_MODES = {-1: "initialise", 0: "hold", 1: "hold", 3: "hold", 4: "initialise", 5: "hold"}
+
+
+@dataclass
+class RevisedPlan:
+    """Revised schedule: passes C(m), A(m + 1), B(m) in period m, the update of block m in period m + 1.
+
+    The spectrum banks hold {X_m, Z_m} in bank m mod 2, two bins a word: Z pairs at words 0 to 127, X pairs at 128 to
+    255, and the time-domain reorder buffer of pass C in the X words that the update has read."""
+    order: tuple = REVISED_ORDER
+    b_start: int = 530
+    port_start: int = 475
+    update_start: int = 248
+    update_last_read: int = 545
+    modes: dict = field(default_factory=lambda: dict(STEADY_MODES))
+
+    def __post_init__(self):
+        self.a_start = self.b_start - POINTS
+        self.into = input_position(self.order)
+        self.taken = input_index(self.order)
+        self.out = output_position(self.order)
+        self.given = output_index(self.order)
+        # bins of one word: the bin bit at input position bit 0, so that the apply reads a word every other cycle
+        self.pair_bit = 8 - (self.order.index(0) + 1)
+        # reorder words in the order pass C completes the pairs (j, j + 1)
+        pairs = sorted(range(HALF, POINTS, 2), key=lambda j: max(self.out[j], self.out[j + 1]))
+        self.reorder_word = {j: POINTS // 2 + rank for rank, j in enumerate(pairs)}
+
+    def mode(self, period):
+        return self.modes.get(period, "update")
+
+    def x_word(self, k):
+        return POINTS // 2 + (int(self.into[k]) >> 1)
+
+    def z_word(self, k):
+        return int(self.into[k]) >> 1
+
+    def half(self, k):
+        return (k >> self.pair_bit) & 1
+
+    def last_strobe(self, block):
+        """Latest nominal strobe of a block's last slot that pass A's window reads allow."""
+        n = np.arange(HALF, POINTS)
+        read = PERIOD * (block - 1) + self.a_start - WINDOW_READ_LEAD + self.into[n]
+        return int(np.min(read - 1 - SLOT_CLOSE + SLOT_CYCLES * (POINTS - 1 - n)))
+
+    def first_strobe(self):
+        return self.last_strobe(0) - SLOT_CYCLES * (HALF - 1)
+
+    def port_cycle(self, block, j):
+        return PERIOD * block + self.port_start + j - HALF
+
+    def taps_version(self, period):
+        """Last stream before a period that wrote the taps."""
+        writer = period - 1
+        while self.mode(writer) == "hold":
+            writer -= 1
+        return ("taps", writer)
+
+
+def revised_accesses(plan, periods):
+    """Every memory access of periods -1 .. periods-1 under the revised schedule, with the arbitrated streams placed."""
+    result = []
+    booked = {}
+    statistics = {"pauses": defaultdict(int), "buffer": defaultdict(int), "update_end": {}}
+
+    def key(memory, port, cycle):
+        return (memory, port if memory in TWO_PORT else "", cycle)
+
+    def add(cycle, memory, port, write, address, cells, label):
+        result.append(Access(cycle, memory, port, write, address, cells, label))
+        booked.setdefault(key(memory, port, cycle), label)
+
+    def free(memory, port, cycle):
+        return key(memory, port, cycle) not in booked
+
+    def bank(block):
+        return f"spectrum{block % 2}"
+
+    first = plan.first_strobe()
+    end = PERIOD * periods
+    queues = defaultdict(deque)
+
+    # receive window, slot writes and pass A reads
+    for slot in range(HALF * (periods + 2)):
+        add(first + SLOT_CYCLES * slot + SLOT_CLOSE, "rx_window", "a", True, slot % POINTS,
+            [((slot % POINTS,), ("slot", slot))], f"slot {slot}")
+    for period in range(-1, periods):
+        base = PERIOD * period
+        block = period + 1
+        for position in range(POINTS):
+            n = int(plan.taken[position])
+            slot = HALF * (block - 1) + n
+            # the old half of window 0 is forced to zero
+            if slot >= 0:
+                add(base + plan.a_start - WINDOW_READ_LEAD + position, "rx_window", "b", False, slot % POINTS,
+                    [((slot % POINTS,), ("slot", slot))], f"A({block}) window {n}")
+        for phase in range(PERIOD):
+            for memory in ("delay128", "delay64"):
+                add(base + phase, memory, "a", True, phase % POINTS, [], "delay write")
+                add(base + phase, memory, "b", False, phase % POINTS, [], "delay read")
+        for position in range(POINTS):
+            k = int(plan.given[position])
+            add(base + plan.a_start + PASS_DELAY + position + 1, f"rx_spectrum{block % 2}", "", True, k,
+                [((k,), ("R", block, k))], f"A({block}) R{k}")
+
+    for period in range(0, periods):
+        base = PERIOD * period
+
+        # apply of C(p): taps, R_p and X_(p-1) by input position, Z_p written a cycle after its second bin
+        for position in range(POINTS):
+            k = int(plan.taken[position])
+            cycle = base + position - APPLY_LEAD
+            for memory in ("ff_taps", "fb_taps"):
+                add(cycle, memory, "b", False, k, [((k,), plan.taps_version(period))], f"apply C({period}) tap {k}")
+            add(cycle, f"rx_spectrum{period % 2}", "", False, k, [((k,), ("R", period, k))], f"apply C({period}) R{k}")
+            if position % 2 == 0:
+                pair = [int(plan.taken[position]), int(plan.taken[position + 1])]
+                if period >= 1:
+                    add(cycle, bank(period - 1), "", False, plan.x_word(k),
+                        [((plan.x_word(b), plan.half(b)), ("X", period - 1, b)) for b in pair], f"apply C({period}) X{k}")
+            else:
+                pair = [int(plan.taken[position - 1]), k]
+                queues[bank(period)].append((base + position + 1, plan.z_word(k),
+                                             [((plan.z_word(b), plan.half(b)), ("Z", period, b)) for b in pair],
+                                             f"apply C({period}) Z{k}"))
+
+        # pass C's valid half in reorder words, written a cycle after the second sample
+        for j in range(HALF, POINTS, 2):
+            done = base + PASS_DELAY + max(plan.out[j], plan.out[j + 1]) + 1
+            word = plan.reorder_word[j]
+            queues[bank(period)].append((done, word, [((word, 0), ("y", period, j)), ((word, 1), ("y", period, j + 1))],
+                                         f"C({period}) y{j}"))
+
+        # output bus, a pair every other cycle
+        for j in range(HALF, POINTS, 2):
+            word = plan.reorder_word[j]
+            add(plan.port_cycle(period, j) - REORDER_TO_PORT, bank(period), "", False, word,
+                [((word, 0), ("y", period, j)), ((word, 1), ("y", period, j + 1))], f"port {period} y{j}")
+
+        # decision feed of B(p): a pair at its first input position, a cycle earlier where the output bus reads
+        for j in range(HALF, POINTS, 2):
+            word = plan.reorder_word[j]
+            cycle = base + plan.b_start + min(plan.into[j], plan.into[j + 1]) - REORDER_TO_DECISION
+            while not free(bank(period), "", cycle):
+                cycle -= 1
+            add(cycle, bank(period), "", False, word,
+                [((word, 0), ("y", period, j)), ((word, 1), ("y", period, j + 1))], f"B({period}) y{j}")
+
+        # X_p out of B(p), a word a cycle after its second bin
+        for position in range(POINTS):
+            k = int(plan.given[position])
+            partner = k ^ (1 << plan.pair_bit)
+            if plan.out[partner] < position:
+                pair = [partner, k]
+                queues[bank(period)].append((base + plan.b_start + PASS_DELAY + position + 1, plan.x_word(k),
+                                             [((plan.x_word(b), plan.half(b)), ("X", period, b)) for b in pair],
+                                             f"B({period}) X{k}"))
+
+    # update streams (block p - 1 in period p) take free slots, buffered writes take what is left
+    for queue in queues.values():
+        queue = deque(sorted(queue))
+    pending = {name: deque(sorted(queue)) for name, queue in queues.items()}
+    waiting = defaultdict(deque)
+    streams = {period: 0 for period in range(-1, periods)}
+    next_slot = {period: PERIOD * period + plan.update_start for period in range(-1, periods)}
+    for cycle in range(PERIOD * -1, end + PERIOD):
+        period, phase = divmod(cycle, PERIOD)
+        # buffered writes go first, and the update pauses while one waits for the bank it needs next
+        for name, queue in pending.items():
+            while queue and queue[0][0] <= cycle:
+                waiting[name].append(queue.popleft())
+            if waiting[name] and free(name, "", cycle):
+                _, address, cells, label = waiting[name].popleft()
+                add(cycle, name, "", True, address, cells, label)
+            statistics["buffer"][name] = max(statistics["buffer"][name], len(waiting[name]))
+        if period in streams and streams[period] < POINTS // 2 and cycle >= next_slot[period]:
+            i = streams[period]
+            block = period - 1
+            mode = plan.mode(period)
+            k0, k1 = int(plan.taken[2 * i]), int(plan.taken[2 * i + 1])
+            if mode == "initialise":
+                for offset, k in ((1, k0), (2, k1)):
+                    for memory in ("ff_taps", "fb_taps"):
+                        add(cycle + offset + UPDATE_READ_TO_WRITE, memory, "a", True, k, [((k,), ("taps", period))],
+                            f"initialise {period} tap {k}")
+                streams[period] += 1
+                next_slot[period] = cycle + 2
+            elif mode == "hold":
+                streams[period] += 1
+                next_slot[period] = cycle + 2
+            else:
+                # the previous decisions are read in the second cycle of the slot, or in the first when a read or
+                # a waiting write of the output stage takes the second
+                other = bank(block - 1)
+                write_due = bool(waiting[other]) or bool(pending[other] and pending[other][0][0] <= cycle + 1)
+                previous_read = None
+                if free(other, "", cycle + 1) and not write_due:
+                    previous_read = cycle + 1
+                elif free(other, "", cycle):
+                    previous_read = cycle
+                needs = [(bank(block), "", cycle), (bank(block), "", cycle + 1),
+                         (f"rx_spectrum{block % 2}", "", cycle + 1), (f"rx_spectrum{block % 2}", "", cycle + 2)]
+                needs += [(memory, "b", cycle + offset) for memory in ("ff_taps", "fb_taps") for offset in (1, 2)]
+                if previous_read is not None and all(free(*need) for need in needs):
+                    cells_z = [((i, plan.half(b)), ("Z", block, b)) for b in (k0, k1)]
+                    cells_x = [((POINTS // 2 + i, plan.half(b)), ("X", block, b)) for b in (k0, k1)]
+                    cells_previous = [((POINTS // 2 + i, plan.half(b)), ("X", block - 1, b)) for b in (k0, k1)]
+                    add(cycle, bank(block), "", False, i, cells_z, f"update {block} Z{k0}")
+                    add(cycle + 1, bank(block), "", False, POINTS // 2 + i, cells_x, f"update {block} X{k0}")
+                    add(previous_read, other, "", False, POINTS // 2 + i, cells_previous,
+                        f"update {block} X{k0} of {block - 1}")
+                    for offset, k in ((1, k0), (2, k1)):
+                        add(cycle + offset, f"rx_spectrum{block % 2}", "", False, k, [((k,), ("R", block, k))],
+                            f"update {block} R{k}")
+                        for memory in ("ff_taps", "fb_taps"):
+                            add(cycle + offset, memory, "b", False, k, [((k,), plan.taps_version(period))],
+                                f"update {block} tap {k}")
+                            add(cycle + offset + UPDATE_READ_TO_WRITE, memory, "a", True, k, [((k,), ("taps", period))],
+                                f"update {block} write {k}")
+                    streams[period] += 1
+                    next_slot[period] = cycle + 2
+                    if streams[period] == POINTS // 2:
+                        statistics["update_end"][period] = phase + 2
+                else:
+                    statistics["pauses"][period] += 1
+    return result, statistics
+
+
+def revised_latencies(plan, all_accesses, periods):
+    """Latency of every block from its last nominal strobe to its last output, checking that its last pair was read."""
+    reads = {access.label: access.cycle for access in all_accesses if access.label.startswith("port")}
+    latencies = []
+    for block in range(periods):
+        assert reads[f"port {block} y{POINTS - 2}"] + REORDER_TO_PORT + 1 == plan.port_cycle(block, POINTS - 1)
+        last_strobe = plan.first_strobe() + SLOT_CYCLES * (HALF * block + HALF - 1)
+        latencies.append(plan.port_cycle(block, POINTS - 1) - last_strobe)
+    return latencies
+
+
+def revised_report(plan, name, periods=8, table=True):
+    """Print the checks of a revised plan and return its conflicts and hazards."""
+    all_accesses, statistics = revised_accesses(plan, periods)
+    conflicts = port_conflicts(all_accesses)
+    hazards = data_hazards(all_accesses)
+    latencies = revised_latencies(plan, all_accesses, periods)
+    starts = Plan(c_start=0, b_start=plan.b_start, a_start=plan.a_start)
+    overlaps = engine_input_overlaps(starts)
+    print(f"{name}: passes C 0, A(m + 1) {plan.a_start}, B {plan.b_start}, engine stage delays {delays(plan.order)}")
+    print(f"  first strobe at cycle {plan.first_strobe()} of period 0, output of symbol 128 at phase {plan.port_start}")
+    print(f"  update modes by period {dict(sorted(plan.modes.items()))}, then update")
+    print(f"  latency from last strobe to last output: {min(latencies)} to {max(latencies)} cycles over blocks 0 to "
+          f"{periods - 1}, spread {max(latencies) - min(latencies)}")
+    print(f"  engine passes sharing a cycle: {len(overlaps)}")
+    ends = statistics["update_end"]
+    print(f"  update pauses per period {dict(statistics['pauses'])}, last read phase per period {ends}")
+    print(f"  write buffer words at most: {dict(statistics['buffer'])}")
+    print(f"  memory accesses {len(all_accesses)}, double-booked cycles {len(conflicts)}, data hazards {len(hazards)}")
+    for cycle, memory, port, labels in conflicts[:6]:
+        period, phase = divmod(cycle, PERIOD)
+        print(f"    double-booked: cycle {cycle} (period {period} phase {phase}) {memory} {port}: {', '.join(labels)}")
+    for cycle, memory, label, key, found in hazards[:6]:
+        period, phase = divmod(cycle, PERIOD)
+        print(f"    hazard: cycle {cycle} (period {period} phase {phase}) {memory} {label} wants {key}, finds {found}")
+    if table and not conflicts and not hazards:
+        print("  accesses of block 3, phases of the period that starts the stream (update 3 in period 4, A(3) in period 2):")
+        print("\n".join(revised_phase_table(all_accesses)))
+        slots = sorted(access.cycle - PERIOD * 4 for access in all_accesses if access.label.startswith("update 3 Z"))
+        print("  update slots of period 4 (first cycle of each pair): " + ", ".join(
+            f"{first}..{last} by {step}" for first, last, step in runs_of(slots)))
+    return conflicts, hazards, overlaps, latencies, statistics
+
+
+def runs_of(values):
+    """Arithmetic runs of a sorted list as (first, last, step)."""
+    runs = []
+    for value in values:
+        if runs and runs[-1][1] + runs[-1][2] == value and runs[-1][2] > 0:
+            runs[-1][1] = value
+        elif runs and runs[-1][0] == runs[-1][1]:
+            runs[-1] = [runs[-1][0], value, value - runs[-1][0]]
+        else:
+            runs.append([value, value, 0])
+    return [tuple(run) for run in runs]
+
+
+def revised_phase_table(all_accesses, block=3):
+    """Phase ranges of the streams of one block in the revised schedule."""
+    import re
+    groups = defaultdict(list)
+    for access in all_accesses:
+        if access.memory.startswith("delay") or access.label.startswith("slot"):
+            continue
+        numbers = [int(n) for n in re.findall(r"-?\d+", access.label)]
+        if numbers[0] != block:
+            continue
+        if access.label.startswith("A("):
+            period = block - 1
+        elif access.label.startswith("update"):
+            period = block + 1
+        else:
+            period = block
+        kind = re.sub(r"-?\d+", "n", access.label)
+        groups[(access.memory, access.port, kind)].append(access.cycle - PERIOD * period)
+    lines = []
+    for (memory, port, kind), phases in sorted(groups.items()):
+        phases = sorted(phases)
+        gaps = sorted({b - a for a, b in zip(phases, phases[1:])})
+        lines.append(f"    {memory + ('.' + port if port else ''):16s} {kind:26s} {len(phases):4d} accesses, phases "
+                     f"{phases[0]}..{phases[-1]}, spacing {', '.join(str(gap) for gap in gaps[:4])}")
+    return lines
+
+
+def buffer_flops(statistics, width=14):
+    """Flops of the write buffers: per word two complex values of the engine width, an address and a valid bit."""
+    return sum(words * (4 * width + 7 + 1) for words in statistics["buffer"].values())
+
+
 if __name__ == "__main__":
+    import argparse
+    import sys
+
+    parser = argparse.ArgumentParser(description="Schedule checks of the planned and the revised schedule.")
+    parser.add_argument("--output-start", type=int, default=RevisedPlan.port_start,
+                        help="phase of a block's first output in the revised schedule")
+    parser.add_argument("--b-start", type=int, default=RevisedPlan.b_start, help="start of pass B in the revised schedule")
+    arguments = parser.parse_args()
+
     planned = Plan()
     conflicts, hazards, overlaps = report(planned, "planned schedule")
     assert not conflicts and not hazards and not overlaps
     assert planned.latency() == 1540 and min(loop_slack(planned)) >= 0 and minimum_b_start(planned)[0] == planned.b_start
     alternative = Plan(c_start=0, a_start=256, b_start=512, a_lead=1, engine=ALTERNATIVE)
     report(alternative, "alternative schedule")
+
+    failed = []
+    for modes, name in ((STEADY_MODES, "revised schedule"), (CHANGING_MODES, "revised schedule, freeze and tap reset")):
+        revised = RevisedPlan(b_start=arguments.b_start, port_start=arguments.output_start, modes=dict(modes))
+        conflicts, hazards, overlaps, latencies, statistics = revised_report(revised, name, table=modes is STEADY_MODES)
+        print(f"  write buffer flops at width 14: {buffer_flops(statistics)}")
+        late = [period for period, phase in statistics["update_end"].items() if phase > revised.update_last_read]
+        if late:
+            print(f"  update reads R after phase {revised.update_last_read} in periods {late}")
+        if conflicts or hazards or overlaps or late or max(latencies) > 1100 or max(latencies) != min(latencies):
+            failed.append(name)
+    if failed:
+        sys.exit("not accepted: " + ", ".join(failed))
