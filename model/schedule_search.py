@@ -4,6 +4,8 @@ from multiprocessing import Pool
 
 import numpy as np
 
+from twill_model import datapath
+
 from twill_model.engine import delays, input_position, output_position, parse_order
 from twill_model.schedule import (RevisedPlan, data_hazards, port_conflicts, revised_accesses, revised_latencies,
                                   APPLY_LEAD, HALF, PASS_DELAY, PERIOD, POINTS, REORDER_TO_DECISION,
@@ -84,6 +86,65 @@ def placed(order, periods=5, extra=128):
     return dict(r, placed=None) if best is None else dict(r, **best)
 
 
+def run_delayed(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps=False):
+    """Datapath with the revised update timing: the update of block m runs in period m + 1 after C(m + 1)'s apply,
+    adds its gradient to the taps then in memory, and is first used by C(m + 2). A stream after a tap initialisation
+    is held like the first block's."""
+    if isinstance(configs, datapath.Config):
+        configs = [configs] * (blocks + 1)
+    slot_re, slot_im = datapath.slot_samples(valid, sym_i, sym_q)
+    taps = datapath.initial_taps(configs[0].cursor)
+    zero = np.zeros(POINTS, dtype=np.int64)
+    previous_re, previous_im = zero, zero
+    waiting = None
+    initialised = True
+    results = []
+    for block in range(blocks):
+        config = configs[block + 1]
+        r_re, r_im = datapath.receive_spectrum(*datapath.window(slot_re, slot_im, block), width)
+        z_re, z_im = datapath.apply(r_re, r_im, previous_re, previous_im, taps, width)
+        used = taps
+
+        # stream of this period: update of the previous block, or initialisation on a tap reset
+        if config.tap_reset:
+            taps = datapath.initial_taps(config.cursor)
+            initialised = True
+        elif waiting is not None:
+            spectra, block_config, held = waiting
+            if not (held or block_config.freeze):
+                taps = datapath.update(taps, spectra, block_config, width)
+            initialised = False
+        else:
+            initialised = False
+        if not feedback:
+            taps = taps[:2] + (zero, zero)
+
+        y_re, y_im = datapath.equalized_time(z_re, z_im, width)
+        soft_i, dec_i, decision_i = datapath.slice_axis(y_re[HALF:], config.order)
+        soft_q, dec_q, decision_q = datapath.slice_axis(y_im[HALF:], config.order)
+        mse, error_sum = datapath.block_mse(soft_i, soft_q, decision_i, decision_q)
+        results.append(datapath.BlockResult(soft_i, soft_q, dec_i, dec_q, mse, error_sum, used if keep_taps else None))
+        x_re, x_im = datapath.decision_spectrum(decision_i, decision_q, width)
+        spectra = (r_re, r_im, z_re, z_im, x_re, x_im, previous_re, previous_im)
+        # the first block's update is held, and so is the one whose Z was formed with discarded taps
+        waiting = (spectra, config, block == 0 or initialised)
+        previous_re, previous_im = x_re, x_im
+    return results
+
+
+def study(step_ff, step_fb, grid):
+    """The convergence study with the revised update timing."""
+    import study as convergence
+    convergence.run = run_delayed
+    channels = convergence.load_channels()
+    print("update delayed by one block (revised schedule)")
+    if grid:
+        convergence.step_grid(channels, 100)
+        convergence.level_margin(channels, 60)
+    convergence.defaults(channels, step_ff, step_fb)
+    convergence.cursor_cost(channels, step_ff, step_fb, 60)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Latency of every engine stage order under the revised pass order.")
     parser.add_argument("--best", type=int, default=12, help="orders to list")
@@ -91,7 +152,14 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--place", type=int, default=0, help="place the memory plan for this many of the best orders")
     parser.add_argument("--place-under", type=int, help="place the memory plan for every order under this latency")
+    parser.add_argument("--study", action="store_true", help="run the convergence study with the revised update timing")
+    parser.add_argument("--grid", action="store_true", help="with --study, also scan the step sizes")
+    parser.add_argument("--step-ff", type=int, default=3)
+    parser.add_argument("--step-fb", type=int, default=8)
     arguments = parser.parse_args()
+    if arguments.study:
+        study(arguments.step_ff, arguments.step_fb, arguments.grid)
+        return
     if arguments.delays:
         results = [bounds(arguments.delays)]
     else:

@@ -578,6 +578,34 @@ def revised_latencies(plan, all_accesses, periods):
     return latencies
 
 
+def spare_cycles(all_accesses, first_period=2):
+    """Fewest spare cycles per stream from periods on: from its producer's write to a read, and from the last read of
+    a cell's old content to the write that replaces it."""
+    import re
+    writes = defaultdict(list)
+    reads = defaultdict(list)
+    for access in all_accesses:
+        for cell, key in access.cells:
+            (writes if access.write else reads)[(access.memory, cell)].append((access.cycle, key, access.label))
+    ready = {}
+    freed = {}
+    for place, entries in writes.items():
+        entries.sort(key=lambda entry: entry[0])
+        for read_cycle, key, label in reads.get(place, []):
+            if read_cycle < PERIOD * first_period:
+                continue
+            earlier = [entry for entry in entries if entry[0] < read_cycle and entry[1] == key]
+            if earlier:
+                kind = (place[0], re.sub(r"-?\d+", "n", label))
+                ready[kind] = min(ready.get(kind, 1 << 20), read_cycle - earlier[-1][0] - 1)
+        for (cycle, key, label), (next_cycle, _, next_label) in zip(entries, entries[1:]):
+            last = [entry[0] for entry in reads.get(place, []) if entry[1] == key and cycle < entry[0] <= next_cycle]
+            if last and next_cycle >= PERIOD * first_period:
+                kind = (place[0], re.sub(r"-?\d+", "n", next_label))
+                freed[kind] = min(freed.get(kind, 1 << 20), next_cycle - max(last) - 1)
+    return ready, freed
+
+
 def revised_report(plan, name, periods=8, table=True):
     """Print the checks of a revised plan and return its conflicts and hazards."""
     all_accesses, statistics = revised_accesses(plan, periods)
@@ -605,6 +633,11 @@ def revised_report(plan, name, periods=8, table=True):
     if table and not conflicts and not hazards:
         print("  accesses of block 3, phases of the period that starts the stream (update 3 in period 4, A(3) in period 2):")
         print("\n".join(revised_phase_table(all_accesses)))
+        ready, freed = spare_cycles(all_accesses)
+        print("  fewest spare cycles from a write to the read of its data:")
+        print("\n".join(f"    {memory:16s} {kind:26s} {spare:4d}" for (memory, kind), spare in sorted(ready.items())))
+        print("  fewest spare cycles from the last read of a word to the write that replaces it:")
+        print("\n".join(f"    {memory:16s} {kind:26s} {spare:4d}" for (memory, kind), spare in sorted(freed.items())))
         slots = sorted(access.cycle - PERIOD * 4 for access in all_accesses if access.label.startswith("update 3 Z"))
         print("  update slots of period 4 (first cycle of each pair): " + ", ".join(
             f"{first}..{last} by {step}" for first, last, step in runs_of(slots)))
