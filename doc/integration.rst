@@ -1,6 +1,142 @@
 Twill-FDE integration guide
 ===========================
 
+Twill-FDE is the frequency-domain decision-feedback equalizer of one polarization of the backhaul modem, delivered as
+the flat hard macro ``twill_fde`` in IHP SG13G2. It takes one 12-bit I/Q symbol every seven ``clk`` cycles (7.27 ns) on
+its west edge, sends 128 soft symbols and decisions per 896-cycle block on its east edge, and is configured through a
+byte-wide register ring on ``ring_clk``. The outline is a rectangle of 2,580.48 by 1,304.10 um, with a core of 2,560.32
+by 1,281.42 um that holds nine SRAM macros and the logic between them. Signals are routed on Metal1 to Metal5, the
+supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has two revisions. The ECO revision moves the
+output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
+bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
+behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
+layout are those of run r12 of the base revision, and no run of the ECO revision is recorded.
+
+
+Ports and pins
+--------------
+
+Every signal pin is a 0.2 by 1.0 um shape on the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 10 20 10 10 14
+
+   * - Port group
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Pitch
+     - Clock
+   * - ``sym_valid``, ``sym_i``, ``sym_q``
+     - in
+     - 1, 12, 12
+     - west, middle
+     - Metal3
+     - 4.2 um
+     - ``clk``
+   * - ``out_valid``, ``out_dec_i``, ``out_dec_q``, ``out_soft_i``, ``out_soft_q``, base
+     - out
+     - 1, 5, 5, 12, 12
+     - east, middle third
+     - Metal3
+     - in *Output bus pin order*
+     - ``clk``
+   * - the same bus, ECO
+     - out
+     - 1, 5, 5, 12, 12
+     - east, southern third
+     - Metal3
+     - in *Output bus pin order*
+     - ``clk``
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1 each
+     - north, pin gap
+     - Metal2
+     - 1.44 um
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1 each
+     - north, pin gap
+     - Metal2
+     - 1.44 um
+     - asynchronous
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - north, pin gap
+     - Metal2
+     - 1.44 um
+     - ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - north, pin gap
+     - Metal2
+     - 1.44 um
+     - ``ring_clk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south, west end
+     - Metal2
+     - 4.8 um
+     - constant in each mode
+   * - ``scan_in``
+     - in
+     - 8
+     - south, west end
+     - Metal2
+     - 4.8 um
+     - bits 0 to 6 ``clk``, bit 7 ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - south, east end
+     - Metal2
+     - 4.8 um
+     - bits 0 to 6 ``clk``, bit 7 ``ring_clk``
+   * - ``VDD``, ``VSS``
+     - inout
+     - 1 each
+     - straps over the core
+     - TopMetal1
+     - 75.6 um per net
+     -
+
+The pins other than the output bus lie as follows in both revisions. Positions are pin centres in the abstract of run
+r12, measured from the outline's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Edge
+     - Pins, in order
+     - First and last pin
+   * - west
+     - ``sym_valid``, ``sym_i[0]`` to ``sym_i[11]``, ``sym_q[0]`` to ``sym_q[11]``, south to north
+     - y = 601.86 to 702.66 um
+   * - north
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[7]``, ``ring_clk``, ``ring_rst_n``, ``clk``,
+       ``rst_n``, ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[7]``, west to east
+     - x = 718.08 to 748.32 um
+   * - south, west end
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``, west to east
+     - x = 13.44 to 56.64 um
+   * - south, east end
+     - ``scan_out[0]`` to ``scan_out[7]``, west to east
+     - x = 2,435.52 to 2,469.12 um
+
+The other groups are spaced exactly at their pitch, a whole number of routing tracks. The output bus keeps its order in
+both revisions, and its positions are in the section *Output bus pin order*. Every
+functional input enters a flop with no logic between pin and flop other than a buffer, and every functional output
+leaves a flop. The scan ports and the two scan controls pass through buffers beside their pins.
+
+
 Output bus pin order
 --------------------
 
@@ -405,3 +541,337 @@ ECO revision
      - Metal3
      - 8.40
      - 430.50
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Clock
+     - Mode
+     - Period
+     - Domain
+   * - ``clk``
+     - func
+     - 7.27 ns
+     - the core and all nine SRAM macros
+   * - ``ring_clk``
+     - func
+     - 40 ns
+     - the register ring
+   * - both
+     - shift
+     - 40 ns
+     - scan shift
+
+The two clocks are asynchronous and may come from unrelated sources. Only the configuration and the status cross
+between them, each as one bundle with a four-phase request and acknowledge through two-flop synchronizers. The block's
+constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
+clock groups. Each synchronous port is timed on a single clock, as the port table gives.
+
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r12's clock
+report (``make clock-report``) with propagated clocks, the extracted wires and the 5% late derate. ``clk`` has 8,146
+sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. The tree of run r13 replaces that of run r12, and
+the figures of run r13 replace these once it is measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 14 20
+
+   * - Sinks
+     - Corner
+     - Insertion delay
+     - Mean
+     - Skew
+   * - ``clk``
+     - slow
+     - 1.769 to 2.350 ns
+     - 2.108 ns
+     - 0.581 ns
+   * - ``clk``
+     - fast
+     - 0.854 to 1.163 ns
+     - 0.995 ns
+     - 0.309 ns
+   * - ``ring_clk``
+     - slow
+     - 0.833 to 0.944 ns
+     - 0.866 ns
+     - 0.111 ns
+   * - ``ring_clk``
+     - fast
+     - 0.362 to 0.418 ns
+     - 0.383 ns
+     - 0.056 ns
+   * - ``out_*`` port registers
+     - slow
+     - 1.859 to 1.888 ns
+     - 1.866 ns
+     - 0.030 ns
+
+The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink (the
+*Twill-FDE specification*, section *Clocks*). The top balances its clock tree to the ``clk`` and ``ring_clk`` pins
+against these delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Reset
+     - Clock
+     - Release
+     - Minimum assertion
+   * - ``rst_n``
+     - ``clk``
+     - through a two-flop synchronizer
+     - three ``clk`` cycles, 21.8 ns
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - through a two-flop synchronizer
+     - three ``ring_clk`` cycles, 120 ns
+
+Both resets are active low and asserted asynchronously, alone or together and at any time. The minimum lengths are
+those of the *Twill-FDE specification*, section *Resets*, and the ports' behaviour after each release is in the
+*Twill-FDE interface specification*, section *Resets*. The constraints bound each reset pin to its synchronizer, and
+through the synchronizer's bypass in test mode to every register it clears directly, at 7.27 ns with clock latency
+ignored, and check no hold from it.
+
+
+Budgets, drivers and loads
+--------------------------
+
+A port budget is the part of the cycle that the top takes outside the block. An input's data may arrive at the pin at
+most its budget after the clock edge, and an output's data must be at the pin its budget before the next edge. Both
+count from the mean arrival of the clock at the block's registers, at every corner, not from the clock pin. The
+minimum input and output delays are 0 ns from the same reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Ports
+     - Clock
+     - base, func
+     - base, shift
+     - ECO, func
+     - ECO, shift
+   * - ``sym_valid``, ``sym_i``, ``sym_q``
+     - ``clk``
+     - input 3.3 ns
+     - input 3.3 ns
+     - input 4.0 ns
+     - input 4.0 ns
+   * - ``out_*``
+     - ``clk``
+     - output 2.9 ns
+     - output 2.9 ns
+     - output 3.6 ns
+     - output 3.6 ns
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 16 ns (40%)
+     - input 16 ns (40%)
+     - as base
+     - as base
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 16 ns (40%)
+     - output 16 ns (40%)
+     - as base
+     - as base
+   * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - ``clk``
+     - input and output 2.908 ns (40%)
+     - input and output 16 ns (40%)
+     - as base
+     - as base
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - input and output 16 ns (40%)
+     - input and output 16 ns (40%)
+     - as base
+     - as base
+   * - ``scan_en``, ``test_mode``
+     -
+     - constant 0
+     - constant 1
+     - as base
+     - as base
+   * - ``rst_n``, ``ring_rst_n``
+     -
+     - asynchronous
+     - asynchronous
+     - as base
+     - as base
+
+Every input, the clocks included, is timed as driven by ``sg13g2_buf_4`` (output X), and every output drives 10 fF.
+These are the block's assumptions until the top gives its own. Setup is checked with 0.22 ns of clock uncertainty and
+hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C) corners.
+
+Run r12 meets the base budgets in both modes, with a worst setup slack of +0.161 ns at the slow corner and a worst
+hold slack of +0.084 ns at the fast corner. At the base revision's register sites the ECO's 4.0 ns input budget leaves
+a worst ``sym_*`` slack of 1.381 ns in run r12's port register check (``make port-registers``). The ECO's 3.6 ns output
+budget has no measured slack.
+
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, 1.20 V nominal, and the SRAM macros' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` are connected to it inside. The supply pins are TopMetal1 straps 2.2 um wide that run north to south across
+the core, from about y = 11 to y = 1,293 um. ``VDD`` and ``VSS`` alternate, 37.8 um apart, 34 straps of each.
+
+The drop analysis assumes that the top runs TopMetal2 straps east to west over the block, one ``VDD`` and one ``VSS``
+strap in every 200 um, and feeds the block at every crossing with a TopMetal1 strap of the same net. The top must feed
+at least this densely (the *Twill-FDE specification*, section *Power*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 38 18
+
+   * - Net
+     - TopMetal1 strap centres
+     - Assumed TopMetal2 straps
+     - Feed points
+   * - ``VDD``
+     - x = 61.48 + 75.6 k um, k = 0 to 33
+     - y = 111.34 + 200 n um, n = 0 to 5
+     - 204
+   * - ``VSS``
+     - x = 23.68 + 75.6 k um, k = 0 to 33
+     - y = 211.34 + 200 n um, n = 0 to 5
+     - 204
+
+The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
+to them is the top's own share. Run r12's static analysis, with ideal supplies at the feed points and the workload's
+activity, finds the worst drop below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Worst static drop, run r12
+     - Unused of the block's 3%
+   * - ``VDD``
+     - 1.65 mV, 0.14%
+     - 2.86%
+   * - ``VSS``
+     - 2.06 mV, 0.17%
+     - 2.83%
+
+The block draws 152.4 mW in the same run, at the typical corner with the workload's activity. Both figures are
+estimates (section *Models and estimates*).
+
+
+Scan
+----
+
+Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r12's scan flush (``make scan-flush``) traced in
+the final netlist, through which it shifted a pattern in every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Registers
+   * - 0 to 6
+     - ``clk``
+     - 1,161 in chains 0 and 3, 1,162 in the others
+   * - 7
+     - ``ring_clk``
+     - 128
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 7.27 ns, ``ring_clk`` at 40 ns
+   * - shift
+     - 1
+     - 1
+     - both at 40 ns
+
+``scan_en`` selects the scan input of every flop. ``test_mode`` bypasses the two reset synchronizers and opens every
+clock gate. Sign-off holds both at the mode's constants by case analysis, so no path from them is timed. The flow
+builds their buffer trees for five ``clk`` cycles (36.35 ns) from the pin, so they may change only between shift
+cycles. No chain ends on a synchronizer's first stage. The constraints define only these two modes, so a cycle with
+``scan_en`` at 0 and ``test_mode`` at 1 is not timed. The RTL ties ``scan_out`` low, and only the stitched netlist
+drives it.
+
+
+Models and estimates
+--------------------
+
+The SRAM macros are the kit's. The block's layout sees them through the kit's abstracts, DRC and LVS take them as
+black boxes, and their timing and power come from the kit's Liberty. The kit's fast SRAM model is at -55 C, and the
+fast corner pairs it with the cells at -40 C. The figures below rest on these models rather than on the layout, and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - What it rests on
+   * - static drop and power
+     - the typical corner only, standard cells and SRAMs alike, with the SRAMs' power placed on their abstracts' supply
+       pins and the activity of a simulation without cell delays, which leaves out glitch power
+   * - slow and fast timing in the hand-off views
+     - the platform's extraction rules, which have one nominal corner. Sign-off scales the capacitance by 1.12 at the
+       slow and 0.88 at the fast corner, and the hand-off SPEF and timing models use the nominal extraction unscaled
+   * - timing through the SRAMs, at every corner
+     - the kit's SRAM Liberty, unchecked against the macros' contents
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision's finished block to ``build/views``. Each corner's timing model
+comes from an OpenROAD session of its own, because with several corners loaded the fast model would take the slow
+corner's clock-to-output. The corner-independent views are written in the typical session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``twill_fde.gds``
+     - the layout with fill, SRAM macros included
+   * - ``twill_fde.lef``
+     - the abstract, with the outline, the pins and an obstruction over the whole outline on Metal1 to TopMetal1
+   * - ``twill_fde_slow.lib``
+     - the timing model at 1.08 V and 125 C (cells and SRAMs)
+   * - ``twill_fde_typ.lib``
+     - the timing model at 1.20 V and 25 C
+   * - ``twill_fde_fast.lib``
+     - the timing model at 1.32 V, the cells at -40 C and the SRAMs at -55 C
+   * - ``twill_fde.v``
+     - the routed netlist
+   * - ``twill_fde.spef``
+     - the routed parasitics, one nominal extraction
+   * - ``twill_fde.sdc``
+     - the ``func`` constraints, with ``scan_en`` and ``test_mode`` at 0 and the 10 fF loads, without driving cells
+   * - ``twill_fde_slow.timing.rpt``, ``twill_fde_typ.timing.rpt``, ``twill_fde_fast.timing.rpt``
+     - the worst setup and hold path of each path group at that corner
+   * - ``slow.log``, ``typ.log``, ``fast.log``
+     - each session's log
+
+The timing models carry the clock tree's latency and no source latency, and they and the constraints omit the driving
+cells, because the model writer would count the driver into every arc of the block. The constraints refer each clock's
+budgets to the clock pin of one of its registers, so they time the netlist with its parasitics and not the abstract.
