@@ -56,19 +56,26 @@ port-registers:
 utilization:
 	python3 scripts/check_floorplan.py $(CHECK_DB)
 
-# hand-off views: GDS, abstract, netlist and constraints, and Liberty and SPEF for each corner, one session a corner
+# hand-off views of a revision: GDS, abstract, netlist and constraints by mode, and Liberty and SPEF for each corner,
+# one session a corner
 VIEWS := build/views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+define write_views
+	mkdir -p $(VIEWS)/$(1)
+	for corner in typ slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2) VIEW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads $(JOBS) -no_splash -no_init -exit flow/views.tcl > $(VIEWS)/$(1)/$$corner.log 2>&1 || exit 1; \
+	done
+	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2) VIEW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -threads $(JOBS) -no_splash -no_init -exit flow/views.tcl > $(VIEWS)/$(1)/shift.log 2>&1
+	cp $(4) $(VIEWS)/$(1)/twill_fde.gds
+endef
+
 views: repair
 	$(MAKE) --no-print-directory write-views
 
 write-views:
-	mkdir -p $(VIEWS)
-	for corner in typ slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DB=$(CHECK_DB) VIEW_SDC=flow/twill_fde.sdc \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  openroad -threads $(JOBS) -no_splash -no_init -exit flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FINAL_GDS) $(VIEWS)/twill_fde.gds
+	$(call write_views,base,$(CHECK_DB),flow/twill_fde.sdc,$(FINAL_GDS))
 
 # the drop analysis's feed points, regenerated only when the grid or the outline changes
 feed-points: floorplan

@@ -21,13 +21,16 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
   read_liberty $sram/${macro}_$sram_corner($corner).lib
 }
 
-# constraints of the functional mode
+# constraints, by mode; the timing views are of the functional mode
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 set ::env(TWILL_VIEWS) 1
+set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 read_sdc $::env(VIEW_SDC)
 if {$corner eq "typ"} {
-  write_sdc -no_timestamp $out/twill_fde.sdc
+  write_sdc -no_timestamp $out/twill_fde_$::env(VIEW_MODE).sdc
+}
+if {$::env(VIEW_MODE) ne "func"} {
+  exit
 }
 
 # parasitics; the platform's extraction rules have a single corner, so the file is written once
