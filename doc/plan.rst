@@ -532,7 +532,7 @@ output stage's last register flop to flop, so that the ECO moves only them.
      - ``clk``
      - output 2.9 ns
      - output 3.6 ns
-     - 20 fF
+     - 10 fF
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - input 16 ns (40%)
@@ -542,12 +542,12 @@ output stage's last register flop to flop, so that the ECO moves only them.
      - ``ring_clk``
      - output 16 ns (40%)
      - as base
-     - 20 fF
+     - 10 fF
    * - ``scan_in``, ``scan_out``
-     - both, shift only
-     - 16 ns (40%)
+     - the chain's clock
+     - 40% of its period
      - as base
-     - ``sg13g2_buf_4``, 20 fF
+     - ``sg13g2_buf_4``, 10 fF
    * - ``clk``, ``ring_clk``
      -
      - ideal at the pin
@@ -565,7 +565,8 @@ output stage's last register flop to flop, so that the ECO moves only them.
      - driven by ``sg13g2_buf_4``
 
 Minimum input and output delays are 0 ns. The limits give no budget for the scan ports, and this specification gives
-them the ring's 40% of the shift period. The drivers and loads are this block's assumptions until the top gives its own.
+them 40% of their chain clock's period in both modes, 2.9 ns on ``clk`` in ``func`` and 16 ns in ``shift``. The symbol,
+output and ring budgets of ``func`` hold in ``shift`` as well. The drivers and loads are this block's assumptions until the top gives its own.
 The reset pins reach only the clear pins of their synchronizers in ``func`` mode, so their timing from the pin is cut
 with a written reason (asynchronous assertion, release re-timed by the synchronizer). ``scan_en`` and ``test_mode`` are
 set by case analysis in each mode.
@@ -635,17 +636,19 @@ are judged at placement and global route before any detailed route.
    * - Edge
      - Pins, in order
    * - west, middle
-     - ``sym_valid``, ``sym_i[11:0]``, ``sym_q[11:0]``, north to south, MSB first
+     - ``sym_valid``, ``sym_i[0:11]``, ``sym_q[0:11]``, south to north, LSB first
    * - east, middle third (base)
-     - ``out_valid``, ``out_dec_i[4:0]``, ``out_dec_q[4:0]``, ``out_soft_i[11:0]``, ``out_soft_q[11:0]``, north to
-       south, MSB first
+     - ``out_valid``, ``out_dec_i[0:4]``, ``out_dec_q[0:4]``, ``out_soft_i[0:11]``, ``out_soft_q[0:11]``, south to
+       north, LSB first
    * - east, southern third (ECO)
-     - the same bus in the same order
+     - the same bus in the same order, at the positions of the *Twill-FDE integration guide*, section *Output bus pin
+       order*
    * - north, in the pin gap
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
-       ``ring_out_valid``, ``ring_out_data[7:0]``, west to east
+     - ``ring_in_valid``, ``ring_in_data[0:7]``, ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``,
+       ``ring_out_valid``, ``ring_out_data[0:7]``, west to east
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[0:7]`` at the west end and ``scan_out[0:7]`` at the east end, west to
+       east
 
 The output stage's last register is placed near the east edge at the boundary of the middle and southern thirds,
 followed by the port registers with no logic between them. A placement region of 80 by 75.6 um against the east edge,

@@ -33,12 +33,22 @@ if {$::env(VIEW_MODE) ne "func"} {
   exit
 }
 
-# parasitics; the platform's extraction rules have a single corner, so the file is written once
+# parasitics
+# The platform's extraction rules are nominal: like sign-off, each corner's SPEF scales the capacitance by 1.12 at
+# the slow corner and 0.88 at the fast, and the timing model is written from that SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {$corner eq "typ"} {
-  write_spef $out/twill_fde.spef
-}
+write_spef $out/twill_fde_nominal_$corner.spef
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set stream [open $out/twill_fde_nominal_$corner.spef]
+set spef [read $stream]
+close $stream
+file delete $out/twill_fde_nominal_$corner.spef
+set stream [open $out/twill_fde_$corner.spef w]
+puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $spef]
+close $stream
+unset spef
+read_spef $out/twill_fde_$corner.spef
 
 # timing model; the source latency is the integrator's, so only the tree inside the block counts
 set_propagated_clock [all_clocks]
