@@ -111,7 +111,8 @@ are, on partner bit d_s. The rotation after odd stage s applies where position b
 their exponent from the logical position l = {t[0], t[2], t[4], t[7], t[6], t[5], t[3], t[1]} of the sample's
 position t, with the formulas they use now (e = l[5:0] (l[7] + 2 l[6]) after stage 2 and so on). The engine latency
 stays L = 16. Input position t takes index n = {t[0], t[2], t[4], t[7], t[6], t[5], t[3], t[1]}, and output position
-t gives index k = {t[1], t[3], t[5], t[6], t[7], t[4], t[2], t[0]}.
+t gives index k = {t[1], t[3], t[5], t[6], t[7], t[4], t[2], t[0]}. Every unit keeps its natural position count t and
+forms its addresses from it by wiring these permutations.
 
 ========  =================  ==================  =================================
 pass      engine input       engine output       source
@@ -180,10 +181,11 @@ Update delay
 ``python3 schedule_search.py --study --grid`` runs the convergence study with the update of block m first used by C(m
 + 2), the hold after the first block and after an initialisation included. At the defaults step_ff = 3 and step_fb = 8
 every test channel settles within 0.25 dB of the current timing, with no symbol error in the settled blocks, 1024-QAM
-at W = 14 included, and acquires up to five blocks later. The defaults stay. Three cases get worse, all away from the
-defaults: step_ff = 2 no longer acquires the echo channel in 100 blocks (-5.2 dB and 1,786 errors in the settled
-blocks against -24.8 dB and none), acquires the multipath channel only by block 65 (was 7), and the input 3 dB above
-nominal settles at -24.9 dB (was -28.2). The reference datapath (``twill_model/datapath.py``) still runs the current
+at W = 14 included, and acquires up to five blocks later. The defaults stay. The cases that get worse by more than
+that are these. With step_ff = 2 the echo channel no longer acquires in 100 blocks (-5.2 dB and 1,786 errors in the
+settled blocks at step_fb = 8, against -24.8 dB and none) and the multipath channel acquires only by block 65 (was
+7), so step_ff = 2 is no longer a usable setting. With the input 3 dB above nominal (multipath, 4-QAM) the equalizer
+settles at -28.7 dB at step_ff = 3 (was -29.2) and -24.9 dB at step_ff = 2 (was -28.2), still without errors. The reference datapath (``twill_model/datapath.py``) still runs the current
 timing, so the bench vectors of the revised RTL need its update moved as in ``run_delayed``.
 
 ==============  ========================  ========================  =================================

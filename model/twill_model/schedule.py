@@ -498,8 +498,6 @@ def revised_accesses(plan, periods):
                                              f"B({period}) X{k}"))
 
     # update streams (block p - 1 in period p) take free slots, buffered writes take what is left
-    for queue in queues.values():
-        queue = deque(sorted(queue))
     pending = {name: deque(sorted(queue)) for name, queue in queues.items()}
     waiting = defaultdict(deque)
     streams = {period: 0 for period in range(-1, periods)}
