@@ -4,22 +4,29 @@
 ECO_DIR = $(PROJECT)/eco
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/twill_fde/eco
 ECO_SDC = $(ECO_DIR)/twill_fde_eco.sdc
+ECO_EXTRACT = $(CURDIR)/repair_routed.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)" TWILL_SDC=$(ECO_SDC)
 
-.PHONY: eco do-eco
+.PHONY: eco do-eco do-eco-move do-eco-repair
 eco: repair
 	$(MAKE) --no-print-directory $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(REPAIR_RESULTS)/6_final.odb $(ECO_DIR)/eco.tcl $(ECO_SDC) $(CURDIR)/repair_routed.tcl
+$(BUILD)/eco.odb: $(REPAIR_RESULTS)/6_final.odb $(ECO_DIR)/eco.tcl $(ECO_SDC) $(ECO_EXTRACT)
 	$(MAKE) --no-print-directory do-eco
 
 # The move step routes the moved layout, the repair stage's extraction reads it in a session of its own, and the
 # repair step times it with those wires.
 do-eco:
+	$(MAKE) --no-print-directory do-eco-move
+	$(MAKE) --no-print-directory do-eco-repair
+
+do-eco-move:
 	ECO_SOURCE=$(REPAIR_RESULTS) ECO_STEP=move \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_move
-	REPAIR_SOURCE=$(ECO_RESULTS)/moved REPAIR_STEP=extract \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+
+do-eco-repair:
+	REPAIR_SOURCE=$(ECO_RESULTS) REPAIR_INPUT=6_0_moved.odb REPAIR_ROUND=moved REPAIR_STEP=extract \
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_0_eco_extract
 	ECO_SOURCE=$(REPAIR_RESULTS) ECO_STEP=repair \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

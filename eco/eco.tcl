@@ -6,9 +6,9 @@ set source $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set step $::env(ECO_STEP)
-set moved_dir $results/moved
+set moved_db $results/6_0_moved.odb
 set moved_nets_file $results/6_0_moved_nets.txt
-file mkdir $results $reports $moved_dir
+file mkdir $results $reports
 
 # libraries
 set corners [concat $::env(CORNERS) typ]
@@ -21,7 +21,7 @@ foreach corner $corners {
 if {$step eq "move"} {
     read_db $source/6_final.odb
 } else {
-    read_db $moved_dir/6_final.odb
+    read_db $moved_db
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -240,7 +240,7 @@ if {$step eq "move"} {
     puts "eco: [llength $moved] cells moved, $ties tie cells added, [llength $names] nets to route again"
     global_route -end_incremental
     detailed_route -output_drc $reports/6_0_eco_move_drc.rpt -verbose 1
-    write_db $moved_dir/6_final.odb
+    write_db $moved_db
     exit
 }
 
@@ -254,7 +254,7 @@ close $stream
 
 proc read_extracted {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::results/6_0_$corner.spef
+        read_spef -corner $corner $::results/6_0_moved_$corner.spef
     }
 }
 read_extracted

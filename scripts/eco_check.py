@@ -167,7 +167,7 @@ def check_registers(base, eco, args):
 def read_table(path):
     """The rows of the ECO's pin table: bit order, port, layer, pitch and centre, south to north."""
     text = Path(path).read_text()
-    match = re.search(r"^ECO revision\n~+\n(.*?)(?=^\S.*\n[-=~]+\n|\Z)", text, re.S | re.M)
+    match = re.search(r"^ECO revision\n~+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
     if not match:
         raise ValueError(f"{path}: no section 'ECO revision'")
     rows = []

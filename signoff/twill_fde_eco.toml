@@ -24,12 +24,12 @@ odb = "$build/results/ihp-sg13g2/twill_fde/eco/6_final.odb"
 gds = "$build/results/ihp-sg13g2/twill_fde/eco/6_final.gds"
 
 # The ECO changes placement and wires only: the netlist keeps its logic, ports, outline and clock tree, and only the
-# out_* port registers, the cells between them and their pins, and the fill move.
+# out_* port registers and the cells between them and their pins move.
 [frozen]
 start = "$build/results/ihp-sg13g2/twill_fde/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-except = ["out_*", "output92*", "hold*", "FILLER_*"]
-reason = "the port registers follow the out_* pins with the buffers and delay cells before each pin, and fill is laid again"
+except = ["out_*", "output92*", "hold*"]
+reason = "the port registers follow the out_* pins with the buffers and delay cells before each pin"
 
 [[mode]]
 name = "func"
