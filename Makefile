@@ -1,8 +1,9 @@
 SIGNOFF_CONFIG := signoff/twill_fde.toml
+ECO_CONFIG := signoff/twill_fde_eco.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair views write-views own-checks feed-points signoff early check-floorplan clean
+.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench mutants fourstate place early check-floorplan
@@ -22,7 +23,7 @@ vectors:
 model:
 	python3 model/study.py
 
-synth floorplan place cts route final repair:
+synth floorplan place cts route final repair eco:
 	$(FLOW) $@
 
 early: place
@@ -56,6 +57,11 @@ port-registers:
 utilization:
 	python3 scripts/check_floorplan.py $(CHECK_DB)
 
+# the ECO's own checks: disturbed instances, clock tree, registers and SRAMs in place, and the moved pins, each also
+# on a bad snapshot on which it must fail
+eco-checks: eco
+	$(FLOW) -k eco-checks eco-checks-bad
+
 # hand-off views of a revision: GDS, abstract, netlist and constraints by mode, and Liberty and SPEF for each corner,
 # one session a corner
 VIEWS := build/views
@@ -71,22 +77,37 @@ define write_views
 	cp $(4) $(VIEWS)/$(1)/twill_fde.gds
 endef
 
-views: repair
+views: eco
 	$(MAKE) --no-print-directory write-views
 
+ECO_DB ?= build/flow/eco.odb
+ECO_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/eco/6_final.gds
 write-views:
 	$(call write_views,base,$(CHECK_DB),flow/twill_fde.sdc,$(FINAL_GDS))
+	$(call write_views,eco,$(ECO_DB),eco/twill_fde_eco.sdc,$(ECO_GDS))
 
 # the drop analysis's feed points, regenerated only when the grid or the outline changes
 feed-points: floorplan
 	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
 
-# every check runs, and the target fails at the end if any did; RECORD=1 writes the run's figures to runs/signoff.csv
-signoff: repair
+# both revisions' sign-off runs side by side, then every own check; the target fails at the end if any did.
+# RECORD=1 writes the runs' figures to runs/signoff.csv, one set of rows for each revision.
+SIGNOFF_JOBS = $(shell echo $$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )))
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k --no-print-directory own-checks fourstate write-views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff_base.log build/signoff_eco.log; \
+	$(if $(RECORD),for name in twill_fde twill_fde_eco; do grep -q "^$$name," runs/signoff.csv || status=1; done;) \
+	$(MAKE) -k --no-print-directory own-checks eco-checks fourstate write-views || status=1; \
 	exit $$status
+
+# the release bars of both revisions, on the build that make signoff left
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --release
+	signoff run $(ECO_CONFIG) -j $(JOBS) --release
 
 clean:
 	rm -rf build/*

@@ -47,3 +47,4 @@ judge:
 	cat $(JUDGE_OUT)/timing.rpt
 
 include repair.mk
+include ../eco/eco.mk
