@@ -53,6 +53,34 @@ module twill_engine #(
     localparam logic signed [W-1:0] MAXIMUM = W'((1 << (W - 1)) - 1);
     localparam logic signed [W-1:0] MINIMUM = -MAXIMUM - W'(1);
 
+    // Stage s pairs position bit partner_bit(s), delays 1, 4, 16, 128, 64, 32, 8, 2.
+    // The order sets the input and output index orders that the block schedule is
+    // built on (specification, Block schedule), so it changes only with the schedule.
+    function automatic int partner_bit(input int stage);
+        case (stage)
+            1: return 0;
+            2: return 2;
+            3: return 4;
+            4: return 7;
+            5: return 6;
+            6: return 5;
+            7: return 3;
+            default: return 1;
+        endcase
+    endfunction
+
+    function automatic int stage_of_bit(input int position_bit);
+        for (int stage = 1; stage <= STAGES; stage++) begin
+            if (partner_bit(stage) == position_bit) begin
+                return stage;
+            end
+        end
+        return 0;
+    endfunction
+
+    localparam int DELAY128_STAGE = stage_of_bit(7);
+    localparam int DELAY64_STAGE = stage_of_bit(6);
+
     logic engine_clk;
 
     logic         accept;
@@ -93,6 +121,15 @@ module twill_engine #(
     logic [7:0]   twiddle_position [1:3];
     logic [W-1:0] twiddle_re [1:3];
     logic [W-1:0] twiddle_im [1:3];
+
+    // position of the standard order that a position stands for, stage 1's bit on top
+    function automatic logic [7:0] logical_position(input logic [7:0] position);
+        logic [7:0] logical;
+        for (int stage = 1; stage <= STAGES; stage++) begin
+            logical[STAGES - stage] = position[partner_bit(stage)];
+        end
+        return logical;
+    endfunction
 
     function automatic logic [W-1:0] negate(input logic [W-1:0] value);
         if (signed'(value) == MINIMUM) begin
@@ -185,7 +222,8 @@ module twill_engine #(
         for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
             twill_engine_stage #(
                 .ENGINE_WIDTH (W),
-                .DELAY        (1 << (STAGES - stage)),
+                .PARTNER_BIT  (partner_bit(stage)),
+                .ROTATE_BIT   (partner_bit(stage + 1)),
                 .ODD          (stage % 2 == 1)
             ) u_stage (
                 .clk            (engine_clk),
@@ -207,10 +245,10 @@ module twill_engine #(
                 .out_im         (stage_out_im[stage])
             );
 
-            if (stage > 2) begin : g_flop_delay
+            if (stage != DELAY128_STAGE && stage != DELAY64_STAGE) begin : g_flop_delay
                 twill_engine_delay #(
                     .WIDTH (2 * W),
-                    .DEPTH (1 << (STAGES - stage))
+                    .DEPTH (1 << partner_bit(stage))
                 ) u_delay (
                     .clk      (engine_clk),
                     .data_in  ({delay_write_re[stage], delay_write_im[stage]}),
@@ -223,35 +261,35 @@ module twill_engine #(
                     .ENGINE_WIDTH (W),
                     .STAGE        (stage)
                 ) u_twiddle (
-                    .clk           (engine_clk),
-                    .rst_n         (rst_n),
-                    .next_position (stage_next_position[stage]),
-                    .in_valid      (stage_out_valid[stage]),
-                    .in_pass       (stage_out_pass[stage]),
-                    .in_position   (stage_out_position[stage]),
-                    .in_re         (stage_out_re[stage]),
-                    .in_im         (stage_out_im[stage]),
-                    .out_valid     (twiddle_valid[stage / 2]),
-                    .out_pass      (twiddle_pass[stage / 2]),
-                    .out_position  (twiddle_position[stage / 2]),
-                    .out_re        (twiddle_re[stage / 2]),
-                    .out_im        (twiddle_im[stage / 2])
+                    .clk                   (engine_clk),
+                    .rst_n                 (rst_n),
+                    .next_logical_position (logical_position(stage_next_position[stage])),
+                    .in_valid              (stage_out_valid[stage]),
+                    .in_pass               (stage_out_pass[stage]),
+                    .in_position           (stage_out_position[stage]),
+                    .in_re                 (stage_out_re[stage]),
+                    .in_im                 (stage_out_im[stage]),
+                    .out_valid             (twiddle_valid[stage / 2]),
+                    .out_pass              (twiddle_pass[stage / 2]),
+                    .out_position          (twiddle_position[stage / 2]),
+                    .out_re                (twiddle_re[stage / 2]),
+                    .out_im                (twiddle_im[stage / 2])
                 );
             end
         end
     endgenerate
 
-    // stage 1 and 2 delay lines in the 2P macros
+    // stage 4 and 5 delay lines in the 2P macros
     twill_engine_sram_delay #(
         .ENGINE_WIDTH (W),
         .DEPTH        (128)
     ) u_delay128_port (
         .clk         (engine_clk),
         .rst_n       (rst_n),
-        .write_re    (delay_write_re[1]),
-        .write_im    (delay_write_im[1]),
-        .read_re     (delay_read_re[1]),
-        .read_im     (delay_read_im[1]),
+        .write_re    (delay_write_re[DELAY128_STAGE]),
+        .write_im    (delay_write_im[DELAY128_STAGE]),
+        .read_re     (delay_read_re[DELAY128_STAGE]),
+        .read_im     (delay_read_im[DELAY128_STAGE]),
         .a_enable    (delay128_a_enable),
         .a_write     (delay128_a_write),
         .a_address   (delay128_a_address),
@@ -272,10 +310,10 @@ module twill_engine #(
     ) u_delay64_port (
         .clk         (engine_clk),
         .rst_n       (rst_n),
-        .write_re    (delay_write_re[2]),
-        .write_im    (delay_write_im[2]),
-        .read_re     (delay_read_re[2]),
-        .read_im     (delay_read_im[2]),
+        .write_re    (delay_write_re[DELAY64_STAGE]),
+        .write_im    (delay_write_im[DELAY64_STAGE]),
+        .read_re     (delay_read_re[DELAY64_STAGE]),
+        .read_im     (delay_read_im[DELAY64_STAGE]),
         .a_enable    (delay64_a_enable),
         .a_write     (delay64_a_write),
         .a_address   (delay64_a_address),

@@ -1,6 +1,7 @@
 module twill_engine_stage #(
     parameter int ENGINE_WIDTH = 14,
-    parameter int DELAY = 128,
+    parameter int PARTNER_BIT = 7,
+    parameter int ROTATE_BIT = 6,
     parameter bit ODD = 1'b1
 ) (
     input  logic                    clk,
@@ -23,7 +24,7 @@ module twill_engine_stage #(
 );
 
     localparam int W = ENGINE_WIDTH;
-    localparam int PARTNER_BIT = $clog2(DELAY);
+    localparam int DELAY = 1 << PARTNER_BIT;
     localparam logic [7:0] PARTNER_MASK = 8'(DELAY);
     localparam logic [7:0] BLOCK_MASK = 8'(DELAY - 1);
     localparam int COUNT_WIDTH = PARTNER_BIT + 2;
@@ -95,10 +96,10 @@ module twill_engine_stage #(
     assign butterfly = in_valid & in_position[PARTNER_BIT];
     assign run_start = butterfly & ((in_position & BLOCK_MASK) == 8'd0);
 
-    // odd stages apply -j to the last quarter
+    // odd stages apply -j where the next stage's partner bit is also set
     generate
         if (ODD) begin : g_rotate
-            assign rotate = in_position[PARTNER_BIT - 1];
+            assign rotate = in_position[ROTATE_BIT];
         end else begin : g_no_rotate
             assign rotate = 1'b0;
         end

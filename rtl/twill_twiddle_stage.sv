@@ -4,7 +4,7 @@ module twill_twiddle_stage #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
-    input  logic [7:0]              next_position,
+    input  logic [7:0]              next_logical_position,
     input  logic                    in_valid,
     input  logic [1:0]              in_pass,
     input  logic [7:0]              in_position,
@@ -17,7 +17,8 @@ module twill_twiddle_stage #(
     output logic [ENGINE_WIDTH-1:0] out_im
 );
 
-    // after stage STAGE the exponent is 4^(STAGE/2 - 1) * t[LOW-1:0] * (t[LOW+1] + 2 t[LOW])
+    // after stage STAGE the exponent is 4^(STAGE/2 - 1) * l[LOW-1:0] * (l[LOW+1] + 2 l[LOW])
+    // for the logical position l, the position of the standard order
     localparam int LOW = 8 - STAGE;
     localparam int SCALE_SHIFT = STAGE - 2;
 
@@ -50,8 +51,8 @@ module twill_twiddle_stage #(
     // quadrant have a cycle of their own before the sample reaches the stage's output
     // register. The register is reset like the tags: synthesis would otherwise merge
     // it into the table as a registered read and move it behind the table.
-    assign index = 8'(next_position[LOW-1:0]);
-    assign factor = {next_position[LOW], next_position[LOW + 1]};
+    assign index = 8'(next_logical_position[LOW-1:0]);
+    assign factor = {next_logical_position[LOW], next_logical_position[LOW + 1]};
     assign index_product = (factor[0] ? index : 8'd0) + (factor[1] ? {index[6:0], 1'b0} : 8'd0);
     assign next_exponent = index_product << SCALE_SHIFT;
 
