@@ -111,17 +111,20 @@ def update(taps, spectra, config, width):
     return new_ff_re, new_ff_im, new_fb_re, new_fb_im
 
 
-def update_stream(taps, spectra, config, block, width):
-    """Mode of the update stream: initialise on a tap reset, hold on block 0 or freeze, else update."""
+def update_stream(taps, waiting, config, width):
+    """Stream of a period: the initialisation on a tap reset, else the update of the previous block unless it is held."""
     if config.tap_reset:
         return initial_taps(config.cursor)
-    if block == 0 or config.freeze:
+    if waiting is None:
         return taps
-    return update(taps, spectra, config, width)
+    spectra, block_config = waiting
+    return update(taps, spectra, block_config, width)
 
 
 def run(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps=False):
-    """Whole datapath over a number of blocks; configs is one Config or one per period from -1; feedback=False holds B at zero, keep_taps keeps taps and spectra."""
+    """Whole datapath over a number of blocks; configs is one Config or one per period from -1; feedback=False holds B at
+    zero, keep_taps keeps taps and spectra. The stream of period p runs after C(p)'s apply and updates block p - 1 with
+    that block's configuration, R_(p-1), Z_(p-1) and X_(p-2) as C(p - 1) used them, so C(p + 1) first uses it."""
     if isinstance(configs, Config):
         configs = [configs] * (blocks + 1)
     slot_re, slot_im = slot_samples(valid, sym_i, sym_q)
@@ -129,6 +132,7 @@ def run(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps
     taps = initial_taps(configs[0].cursor)
     zero = np.zeros(POINTS, dtype=np.int64)
     previous_re, previous_im = zero, zero
+    waiting = None
     results = []
     for block in range(blocks):
         config = configs[block + 1]
@@ -136,22 +140,29 @@ def run(valid, sym_i, sym_q, blocks, configs, width=14, feedback=True, keep_taps
         # pass A and apply
         r_re, r_im = receive_spectrum(*window(slot_re, slot_im, block), width)
         z_re, z_im = apply(r_re, r_im, previous_re, previous_im, taps, width)
+        used = taps
+
+        # stream of this period
+        taps = update_stream(taps, waiting, config, width)
+        if not feedback:
+            taps = taps[:2] + (zero, zero)
 
         # pass C, slicer and MSE
         y_re, y_im = equalized_time(z_re, z_im, width)
         soft_i, dec_i, decision_i = slice_axis(y_re[HALF:], config.order)
         soft_q, dec_q, decision_q = slice_axis(y_im[HALF:], config.order)
         mse, error_sum = block_mse(soft_i, soft_q, decision_i, decision_q)
-        results.append(BlockResult(soft_i, soft_q, dec_i, dec_q, mse, error_sum, taps if keep_taps else None))
+        results.append(BlockResult(soft_i, soft_q, dec_i, dec_q, mse, error_sum, used if keep_taps else None))
 
-        # pass B and update
+        # pass B and the update that waits for the next period
         x_re, x_im = decision_spectrum(decision_i, decision_q, width)
         spectra = (r_re, r_im, z_re, z_im, x_re, x_im, previous_re, previous_im)
         if keep_taps:
             results[-1].spectra = {"R": (r_re, r_im), "Z": (z_re, z_im), "X": (x_re, x_im),
                                    "X_previous": (previous_re, previous_im), "C_output": (y_re, y_im)}
-        taps = update_stream(taps, spectra, config, block, width)
-        if not feedback:
-            taps = taps[:2] + (zero, zero)
+
+        # block 0 is held, and so is a block whose period initialised the taps, since its Z used the discarded ones
+        held = block == 0 or config.tap_reset or config.freeze
+        waiting = None if held else (spectra, config)
         previous_re, previous_im = x_re, x_im
     return results
