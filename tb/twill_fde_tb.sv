@@ -6,8 +6,9 @@ module twill_fde_tb;
 
   // schedule of the specification, in clk cycles
   localparam int PERIOD = 896;
-  localparam int START_DELAY = 1794;
-  localparam int FIRST_OUTPUT_PHASE = 508;
+  localparam int START_DELAY = 1292;
+  localparam int FIRST_OUTPUT_PHASE = 475;
+  localparam int LAST_OUTPUT_PHASE = FIRST_OUTPUT_PHASE + 127;
   localparam int BLOCK = 128;
 
   // ring byte timing: a byte driven in ring cycle r is in the pin register in r + 1 and on ring_out in r + 2
@@ -385,14 +386,37 @@ module twill_fde_tb;
     end
   endfunction
 
+  function automatic void block_window(input logic [23:0] value[], input int block, output sample_array_t window_re,
+                                      output sample_array_t window_im);
+    int slot;
+    for (int n = 0; n < 256; n++) begin
+      slot = BLOCK * (block - 1) + n;
+      if (block == 0 && n < BLOCK) begin
+        window_re[n] = 0;
+        window_im[n] = 0;
+      end else begin
+        window_re[n] = int'($signed(value[slot][23:12]));
+        window_im[n] = int'($signed(value[slot][11:0]));
+      end
+    end
+  endfunction
+
+  // the period whose stream last initialised the taps before a block's apply, -1 for the core reset's
+  function automatic int last_initialisation(input int block);
+    for (int p = block - 1; p >= 0; p--) begin
+      if (schedule[p + 1].tap_reset) return p;
+    end
+    return -1;
+  endfunction
+
   // runs the reference over the episode's stream and schedule
   function automatic void compute_episode(input longint t0, input int blocks, input bit use_case);
     reference_model model;
     logic [23:0] value[];
     int window_re[256];
     int window_im[256];
-    int slot;
     int mismatches;
+    int initialised;
     slot_values(t0, BLOCK * blocks + BLOCK, value);
     if ($test$plusargs("dump_reference")) begin
       for (int n = 0; n < BLOCK * blocks + BLOCK; n++) $display("SLOT %0d %0d %h", n, !slot_missing[n], value[n]);
@@ -402,23 +426,21 @@ module twill_fde_tb;
       end
     end
     model = new();
+    model.hold_after_initialisation = !$test$plusargs("unheld_reference");
     model.initialize_taps(schedule[0].cursor);
     expected_word.delete();
     expected_mse.delete();
     last_symbol_cycle.delete();
     last_output_cycle.delete();
     for (int b = 0; b < blocks; b++) begin
-      for (int n = 0; n < 256; n++) begin
-        slot = BLOCK * (b - 1) + n;
-        if (b == 0 && n < BLOCK) begin
-          window_re[n] = 0;
-          window_im[n] = 0;
-        end else begin
-          window_re[n] = int'($signed(value[slot][23:12]));
-          window_im[n] = int'($signed(value[slot][11:0]));
-        end
-      end
+      block_window(value, b, window_re, window_im);
       model.run_block(b == 0, window_re, window_im, schedule[b + 1]);
+
+      // the stream after an initialisation is held, so the two blocks after it use the initial taps
+      initialised = last_initialisation(b);
+      if (b - initialised <= 2 && !model.used_initial_taps(schedule[initialised + 1].cursor)) begin
+        fail($sformatf("reference: block %0d does not use the initial taps of period %0d", b, initialised));
+      end
       for (int j = 0; j < BLOCK; j++) begin
         expected_word.push_back({model.dec_i[j][4:0], model.dec_q[j][4:0], model.soft_i[j][11:0], model.soft_q[j][11:0]});
       end
@@ -464,6 +486,29 @@ module twill_fde_tb;
       end
       if (mismatches > 0) fail($sformatf("the bench reference and the vectors differ in %0d places", mismatches));
     end
+  endfunction
+
+  // outputs of a block that differ from the episode's when the update after a tap initialisation is applied
+  function automatic int unheld_differences(input int block);
+    reference_model model;
+    logic [23:0] value[];
+    int window_re[256];
+    int window_im[256];
+    int count;
+    slot_values(episode_t0, BLOCK * episode_blocks + BLOCK, value);
+    model = new();
+    model.hold_after_initialisation = 1'b0;
+    model.initialize_taps(schedule[0].cursor);
+    for (int b = 0; b <= block; b++) begin
+      block_window(value, b, window_re, window_im);
+      model.run_block(b == 0, window_re, window_im, schedule[b + 1]);
+    end
+    count = 0;
+    for (int j = 0; j < BLOCK; j++) begin
+      if ({model.dec_i[j][4:0], model.dec_q[j][4:0], model.soft_i[j][11:0], model.soft_q[j][11:0]}
+          !== expected_word[block * BLOCK + j]) count++;
+    end
+    return count;
   endfunction
 
   // starts an episode whose slot 0 is in the pin register in cycle t0
@@ -1129,7 +1174,7 @@ module twill_fde_tb;
       if (old_value[7:0] == new_value[7:0] || old_value[15:8] == new_value[15:8]) fail("MSE test blocks too alike");
 
       // MSE_LOW read swept across the arrival of the snapshot
-      wait_core(period_start(b) + 600 + 9 * b);
+      wait_core(period_start(b) + LAST_OUTPUT_PHASE - 35 + 9 * b);
       read_mse(value);
       if (value == old_value) saw_old++;
       else if (value == new_value) saw_new++;
@@ -1255,6 +1300,7 @@ module twill_fde_tb;
   // configuration written in the middle of a block applies from the next period
   task automatic test_config();
     int blocks;
+    int differences;
     logic [7:0] control;
     period_config_t settings;
     period_config_t value;
@@ -1292,6 +1338,13 @@ module twill_fde_tb;
     schedule[11 + 1].order = 2;
     for (int p = 12; p <= blocks; p++) schedule[p + 1].cursor = settings.cursor;
     start_episode(next_t0(), blocks, 1'b0);
+
+    // blocks 10 and 11 use the taps of period 9's initialisation, which the reference checks; had the stream of
+    // period 10 added block 9's update, formed with the discarded taps, block 11's outputs would differ
+    differences = unheld_differences(11);
+    if (differences == 0) fail("an update after the tap reset of period 9 would not change block 11's outputs");
+    $display("tap reset in period 9: blocks 10 and 11 on the initial taps, %0d outputs of block 11 would differ %s",
+             differences, "without the hold");
     wait_core(period_start(0));
     poll_control_idle(40, "tap_reset before the first symbol");
 
@@ -1368,7 +1421,7 @@ module twill_fde_tb;
 
     // during the last block's update, at a short length, with strobes at the first three edges after the release;
     // the status reads 0 after it, with no collision from the ignored strobes
-    wait_core(period_start(blocks - 1) + 700);
+    wait_core(period_start(blocks) + 400);
     arm_restart(blocks, case_loaded, 1'b1);
     core_reset(5);
     idle_ring(16);
@@ -1378,7 +1431,8 @@ module twill_fde_tb;
     expect_config_registers(settings, "configuration after a core reset");
 
     // before period 0, while the first window is read
-    wait_core(episode_t0 + 1000);
+    if (core_cycle >= period_start(-1) + 500) fail("the reset before period 0 comes after the first window's read");
+    wait_core(period_start(-1) + 500);
     arm_restart(blocks, case_loaded);
     core_reset(3);
     wait_blocks_out(blocks);

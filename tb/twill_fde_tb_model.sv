@@ -64,6 +64,27 @@ package twill_fde_tb_model;
     int previous_re[256];
     int previous_im[256];
 
+    // taps that the apply of the last block used
+    int used_ff_re[256];
+    int used_ff_im[256];
+    int used_fb_re[256];
+    int used_fb_im[256];
+
+    // the update of a block runs in the next period, on the values that its own apply used
+    bit waiting;
+    period_config_t waiting_config;
+    int waiting_received_re[256];
+    int waiting_received_im[256];
+    int waiting_equalized_re[256];
+    int waiting_equalized_im[256];
+    int waiting_spectrum_re[256];
+    int waiting_spectrum_im[256];
+    int waiting_previous_re[256];
+    int waiting_previous_im[256];
+
+    // cleared only to show that a bench run can tell a held update after a tap initialisation from an applied one
+    bit hold_after_initialisation = 1'b1;
+
     // results of the last block
     int soft_i[128];
     int soft_q[128];
@@ -79,6 +100,7 @@ package twill_fde_tb_model;
         sine[e] = round_real(16384.0 * $sin(angle));
       end
       initialize_taps(0);
+      waiting = 1'b0;
     endfunction
 
     function void initialize_taps(int cursor);
@@ -89,6 +111,49 @@ package twill_fde_tb_model;
         ff_im[k] = -round_real(8192.0 * $sin(angle));
         fb_re[k] = 0;
         fb_im[k] = 0;
+      end
+    endfunction
+
+    function bit used_initial_taps(int cursor);
+      real angle;
+      for (int k = 0; k < 256; k++) begin
+        angle = 2.0 * 3.14159265358979323846 * ((k * cursor) % 256) / 256.0;
+        if (used_ff_re[k] != round_real(8192.0 * $cos(angle))) return 1'b0;
+        if (used_ff_im[k] != -round_real(8192.0 * $sin(angle))) return 1'b0;
+        if (used_fb_re[k] != 0 || used_fb_im[k] != 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // block-LMS update of the waiting block with its own step sizes
+    function void update_taps();
+      int error_re;
+      int error_im;
+      int sign;
+      int old_re;
+      int old_im;
+      for (int k = 0; k < 256; k++) begin
+        sign = (k % 2 == 1) ? -1 : 1;
+        error_re = int'(saturate(longint'(waiting_spectrum_re[k]) + sign * waiting_previous_re[k]
+                                 - waiting_equalized_re[k], ENGINE_WIDTH));
+        error_im = int'(saturate(longint'(waiting_spectrum_im[k]) + sign * waiting_previous_im[k]
+                                 - waiting_equalized_im[k], ENGINE_WIDTH));
+        old_re = ff_re[k];
+        old_im = ff_im[k];
+        ff_re[k] = int'(saturate(old_re + round_shift(longint'(waiting_received_re[k]) * error_re
+                                                      + longint'(waiting_received_im[k]) * error_im,
+                                                      8 + waiting_config.step_ff), 16));
+        ff_im[k] = int'(saturate(old_im + round_shift(longint'(waiting_received_re[k]) * error_im
+                                                      - longint'(waiting_received_im[k]) * error_re,
+                                                      8 + waiting_config.step_ff), 16));
+        old_re = fb_re[k];
+        old_im = fb_im[k];
+        fb_re[k] = int'(saturate(old_re + round_shift(longint'(waiting_previous_re[k]) * error_re
+                                                      + longint'(waiting_previous_im[k]) * error_im,
+                                                      8 + waiting_config.step_fb), 16));
+        fb_im[k] = int'(saturate(old_im + round_shift(longint'(waiting_previous_re[k]) * error_im
+                                                      - longint'(waiting_previous_im[k]) * error_re,
+                                                      8 + waiting_config.step_fb), 16));
       end
     endfunction
 
@@ -169,7 +234,7 @@ package twill_fde_tb_model;
       end
     endfunction
 
-    // one period: apply, inverse, slice, decision transform and tap update
+    // one period: apply, the tap stream of the period, inverse, slice and decision transform
     function void run_block(input bit first_block, input sample_array_t window_re, input sample_array_t window_im,
                             input period_config_t config_now);
       int received_re[256];
@@ -183,18 +248,13 @@ package twill_fde_tb_model;
       int spectrum_re[256];
       int spectrum_im[256];
       int order;
-      int index;
-      int error_re;
-      int error_im;
-      int sign;
-      int old_re;
-      int old_im;
       longint sum_re;
       longint sum_im;
       longint squares;
 
       transform(window_re, window_im, 1'b0, received_re, received_im);
       if (first_block) begin
+        waiting = 1'b0;
         for (int k = 0; k < 256; k++) begin
           previous_re[k] = 0;
           previous_im[k] = 0;
@@ -209,7 +269,19 @@ package twill_fde_tb_model;
                + longint'(fb_re[k]) * previous_im[k] + longint'(fb_im[k]) * previous_re[k];
         equalized_re[k] = int'(saturate(round_shift(sum_re, 13), ENGINE_WIDTH));
         equalized_im[k] = int'(saturate(round_shift(sum_im, 13), ENGINE_WIDTH));
+        used_ff_re[k] = ff_re[k];
+        used_ff_im[k] = ff_im[k];
+        used_fb_re[k] = fb_re[k];
+        used_fb_im[k] = fb_im[k];
       end
+
+      // tap stream: the initialisation on a tap reset, else the update of the previous block unless it is held
+      if (config_now.tap_reset) begin
+        initialize_taps(config_now.cursor);
+      end else if (waiting) begin
+        update_taps();
+      end
+
       transform(equalized_re, equalized_im, 1'b1, time_re, time_im);
 
       // slicer on the valid half
@@ -233,30 +305,18 @@ package twill_fde_tb_model;
 
       transform(decision_re, decision_im, 1'b0, spectrum_re, spectrum_im);
 
-      // tap update
-      if (config_now.tap_reset) begin
-        initialize_taps(config_now.cursor);
-      end else if (!first_block && !config_now.freeze) begin
-        for (int k = 0; k < 256; k++) begin
-          sign = (k % 2 == 1) ? -1 : 1;
-          error_re = int'(saturate(longint'(spectrum_re[k]) + sign * previous_re[k] - equalized_re[k], ENGINE_WIDTH));
-          error_im = int'(saturate(longint'(spectrum_im[k]) + sign * previous_im[k] - equalized_im[k], ENGINE_WIDTH));
-          old_re = ff_re[k];
-          old_im = ff_im[k];
-          ff_re[k] = int'(saturate(old_re + round_shift(longint'(received_re[k]) * error_re + longint'(received_im[k]) * error_im,
-                                                        8 + config_now.step_ff), 16));
-          ff_im[k] = int'(saturate(old_im + round_shift(longint'(received_re[k]) * error_im - longint'(received_im[k]) * error_re,
-                                                        8 + config_now.step_ff), 16));
-          old_re = fb_re[k];
-          old_im = fb_im[k];
-          fb_re[k] = int'(saturate(old_re + round_shift(longint'(previous_re[k]) * error_re + longint'(previous_im[k]) * error_im,
-                                                        8 + config_now.step_fb), 16));
-          fb_im[k] = int'(saturate(old_im + round_shift(longint'(previous_re[k]) * error_im - longint'(previous_im[k]) * error_re,
-                                                        8 + config_now.step_fb), 16));
-        end
-      end
-
+      // block 0 is held, and so is a block whose period initialised the taps, since its Z used the discarded ones
+      waiting = !(first_block || config_now.freeze || (config_now.tap_reset && hold_after_initialisation));
+      waiting_config = config_now;
       for (int k = 0; k < 256; k++) begin
+        waiting_received_re[k] = received_re[k];
+        waiting_received_im[k] = received_im[k];
+        waiting_equalized_re[k] = equalized_re[k];
+        waiting_equalized_im[k] = equalized_im[k];
+        waiting_spectrum_re[k] = spectrum_re[k];
+        waiting_spectrum_im[k] = spectrum_im[k];
+        waiting_previous_re[k] = previous_re[k];
+        waiting_previous_im[k] = previous_im[k];
         previous_re[k] = spectrum_re[k];
         previous_im[k] = spectrum_im[k];
       end
