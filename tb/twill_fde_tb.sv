@@ -1209,7 +1209,9 @@ module twill_fde_tb;
     end
     for (int n = 1; n < plan_slots; n++) plan_offset[n] = random_range(-3, 3);
 
-    // window edges at the last slot of a block, which the receive buffer writes just before pass A reads it
+    // window edges at slot 99 of a block (window index 227), which the receive buffer writes in the cycle before pass
+    // A reads it, and at the last slot of a block
+    for (int b = 0; b < blocks; b++) plan_offset[BLOCK * b + 99] = (b % 2) ? -3 : 3;
     plan_offset[BLOCK * 2 - 1] = 3;
     plan_offset[BLOCK * 3 - 1] = -3;
     plan_offset[BLOCK * 4 - 1] = 3;
