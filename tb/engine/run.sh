@@ -40,8 +40,8 @@ fi
 
 "$objects/Vtwill_engine_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 +vectors="$vectors" \
   > "$vectors/simulation.log" 2>&1
-tail -n 25 "$vectors/simulation.log"
-if tail -n 3 "$vectors/simulation.log" | grep -q "^ENGINE PASS"; then
+grep -E "^(cycle|width|ENGINE)" "$vectors/simulation.log" | tail -n 25
+if grep -q "^ENGINE PASS" "$vectors/simulation.log" && ! grep -q "^ENGINE FAIL" "$vectors/simulation.log"; then
   exit 0
 fi
 grep -q "^ENGINE" "$vectors/simulation.log" || echo "ENGINE FAIL the simulation ended without a verdict"
