@@ -56,11 +56,10 @@ module twill_fde #(
     logic [W-1:0] engine_im;
 
     logic        reorder_write;
-    logic [5:0]  reorder_write_address;
-    logic        reorder_write_half;
-    logic [31:0] reorder_write_data;
+    logic [7:0]  reorder_write_address;
+    logic [63:0] reorder_write_data;
     logic        reorder_read;
-    logic [5:0]  reorder_read_address;
+    logic [7:0]  reorder_read_address;
     logic [63:0] reorder_read_data;
 
     logic        freeze;
@@ -284,7 +283,6 @@ module twill_fde #(
         .test_mode                (test_mode),
         .running                  (running),
         .phase                    (phase),
-        .period_first             (period_first),
         .c_enable                 (c_enable),
         .b_enable                 (b_enable),
         .first_block              (first_block),
@@ -302,7 +300,6 @@ module twill_fde #(
         .out_im                   (engine_im),
         .reorder_write            (reorder_write),
         .reorder_write_address    (reorder_write_address),
-        .reorder_write_half       (reorder_write_half),
         .reorder_write_data       (reorder_write_data),
         .reorder_read             (reorder_read),
         .reorder_read_address     (reorder_read_address),
@@ -383,7 +380,6 @@ module twill_fde #(
         .decision_im           (decision_im),
         .reorder_write         (reorder_write),
         .reorder_write_address (reorder_write_address),
-        .reorder_write_half    (reorder_write_half),
         .reorder_write_data    (reorder_write_data),
         .reorder_read          (reorder_read),
         .reorder_read_address  (reorder_read_address),

@@ -36,10 +36,10 @@ module twill_input_stage #(
     localparam logic [2:0] OFFSET_AFTER_FIRST = 3'd4;
     localparam logic [2:0] OFFSET_LAST = 3'd6;
 
-    // read t addresses the macro in phase 637 + t and is registered from phase 636 + t
-    localparam logic [9:0] READ_FIRST_PHASE = 10'd636;
-    localparam logic [9:0] READ_LAST_PHASE = 10'd891;
-    localparam logic [7:0] READ_POSITION_OFFSET = 8'd124;
+    // read t addresses the macro in phase 271 + t and is registered from phase 270 + t
+    localparam logic [9:0] READ_FIRST_PHASE = 10'd270;
+    localparam logic [9:0] READ_LAST_PHASE = 10'd525;
+    localparam logic [7:0] READ_POSITION_OFFSET = 8'd14;
 
     logic        strobe;
     logic [11:0] symbol_i;
@@ -58,6 +58,7 @@ module twill_input_stage #(
 
     logic        read_request;
     logic [7:0]  read_position;
+    logic [7:0]  read_index;
     logic        read_zero;
     logic        read_valid_1;
     logic        read_zero_1;
@@ -150,7 +151,11 @@ module twill_input_stage #(
     // window read addresses
     assign read_request = a_enable & (phase >= READ_FIRST_PHASE) & (phase <= READ_LAST_PHASE);
     assign read_position = phase[7:0] - READ_POSITION_OFFSET;
-    assign read_zero = window_first & ~read_position[7];
+
+    // the engine takes window index n at input position t
+    assign read_index = {read_position[0], read_position[2], read_position[4], read_position[7],
+                         read_position[6], read_position[5], read_position[3], read_position[1]};
+    assign read_zero = window_first & ~read_index[7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,10 +171,10 @@ module twill_input_stage #(
         end
     end
 
-    // slot 128 (p + 1) + t lives at address t + 128 for even periods and t for odd ones
+    // slot 128 p + n lives at address n + 128 for odd periods and n for even ones
     always_ff @(posedge clk) begin
         if (read_request) begin
-            rx_window_b_address <= {read_position[7] ^ ~parity, read_position[6:0]};
+            rx_window_b_address <= {read_index[7] ^ parity, read_index[6:0]};
         end
         read_zero_1 <= read_zero;
         read_zero_2 <= read_zero_1;

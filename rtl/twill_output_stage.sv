@@ -19,11 +19,10 @@ module twill_output_stage #(
     output logic [ENGINE_WIDTH-1:0] decision_re,
     output logic [ENGINE_WIDTH-1:0] decision_im,
     output logic                    reorder_write,
-    output logic [5:0]              reorder_write_address,
-    output logic                    reorder_write_half,
-    output logic [31:0]             reorder_write_data,
+    output logic [7:0]              reorder_write_address,
+    output logic [63:0]             reorder_write_data,
     output logic                    reorder_read,
-    output logic [5:0]              reorder_read_address,
+    output logic [7:0]              reorder_read_address,
     output logic                    stage_valid,
     output logic [4:0]              stage_dec_i,
     output logic [4:0]              stage_dec_q,
@@ -37,24 +36,35 @@ module twill_output_stage #(
 
     localparam logic [1:0] PASS_C = 2'd0;
 
-    // gate open for phases 260..645
+    // gate open for phases 260..790
     localparam logic [9:0] GATE_FIRST_PHASE = 10'd259;
-    localparam logic [9:0] GATE_LAST_PHASE = 10'd644;
+    localparam logic [9:0] GATE_LAST_PHASE = 10'd789;
 
-    // pair (j, j + 1) is read in phase 372 + j, issued from phase 371 + j
-    localparam logic [9:0] READ_FIRST_PHASE = 10'd499;
-    localparam logic [9:0] READ_LAST_PHASE = 10'd625;
+    // the output bus reads pair (j, j + 1) in phase 339 + j, issued from phase 338 + j
+    localparam logic [9:0] READ_FIRST_PHASE = 10'd466;
+    localparam logic [9:0] READ_LAST_PHASE = 10'd592;
+    localparam logic [7:0] READ_PAIR_OFFSET = 8'd82;
 
-    // decision input for pass B positions 0..255 in phases 377..632
-    localparam logic [9:0] DECISION_FIRST_PHASE = 10'd376;
-    localparam logic [9:0] DECISION_LAST_PHASE = 10'd631;
-    localparam logic [9:0] DECISION_SLICED_PHASE = 10'd504;
+    // The decision feed reads the pair of pass B input position t, t = 1 mod 4, in phase 525 + t, issued from
+    // phase 524 + t, and the decision register holds position t in phase 530 + t.
+    localparam logic [9:0] FEED_FIRST_PHASE = 10'd525;
+    localparam logic [9:0] FEED_LAST_PHASE = 10'd777;
+    localparam logic [7:0] FEED_POSITION_OFFSET = 8'd12;
+    localparam logic [9:0] DECISION_FIRST_PHASE = 10'd529;
+    localparam logic [9:0] DECISION_LAST_PHASE = 10'd784;
+
+    // pair (j, j + 1) is the reorder word 128 + {j[3], j[4], j[5], j[2], j[6], j[1]}, in the order pass C
+    // completes the pairs
+    function automatic logic [7:0] reorder_address(input logic [7:0] j);
+        reorder_address = {2'b10, j[3], j[4], j[5], j[2], j[6], j[1]};
+    endfunction
 
     logic         gate_enable;
     logic         stage_clk;
 
     logic [2:0]   block_order;
-    logic [9:0]   read_offset;
+    logic [7:0]   read_pair;
+    logic         read_next;
     logic         read_issue;
     logic         read_delay_1;
     logic         read_delay_2;
@@ -62,6 +72,21 @@ module twill_output_stage #(
     logic         read_first_2;
     logic         read_last_1;
     logic         read_last_2;
+
+    logic [7:0]   feed_position;
+    logic [7:0]   feed_pair;
+    logic         feed_next;
+    logic [7:1]   feed_delay;
+
+    logic         pair_first_valid;
+    logic [31:0]  pair_first;
+    logic         pair_new;
+    logic [7:0]   pair_new_address;
+    logic [63:0]  pair_new_data;
+    logic         pair_buffered;
+    logic [7:0]   pair_buffer_address;
+    logic [63:0]  pair_buffer_data;
+    logic         pair_write;
 
     logic         hold_valid;
     logic         hold_last;
@@ -81,6 +106,13 @@ module twill_output_stage #(
     logic [4:0]   index_q;
     logic [11:0]  decision_i;
     logic [11:0]  decision_q;
+
+    logic [W-1:0] feed_hold_re;
+    logic [W-1:0] feed_hold_im;
+    logic [W-1:0] feed_re;
+    logic [W-1:0] feed_im;
+    logic [11:0]  feed_decision_i;
+    logic [11:0]  feed_decision_q;
 
     logic         output_valid_1;
     logic         output_valid_2;
@@ -131,19 +163,53 @@ module twill_output_stage #(
         .gated_clk   (stage_clk)
     );
 
-    // reorder writes, odd positions carry the valid half j = bitrev8(position) >= 128
+    // read requests of the output bus and the decision feed, a cycle ahead of the macro
+    assign read_pair = phase[7:0] - READ_PAIR_OFFSET;
+    assign read_next = c_enable & (phase >= READ_FIRST_PHASE) & (phase <= READ_LAST_PHASE) & ~phase[0];
+    assign feed_position = phase[7:0] - FEED_POSITION_OFFSET;
+    assign feed_pair = {feed_position[0], feed_position[2], feed_position[4], feed_position[7],
+                        feed_position[6], feed_position[5], feed_position[3], feed_position[1]};
+    assign feed_next = b_enable & (phase >= FEED_FIRST_PHASE) & (phase <= FEED_LAST_PHASE) & (phase[1:0] == 2'd1);
+
+    // reorder writes: output position t of pass C carries time index j(t), and the valid half (t[1] = 1)
+    // leaves in pairs (j, j + 1) at t = 2 and 3 mod 4, written as one word after the second
+    assign pair_new = out_valid & (out_pass == PASS_C) & (out_position[1:0] == 2'd3);
+    assign pair_new_address = {2'b10, out_position[7:2]};
+    assign pair_new_data = {16'(signed'(out_re)), 16'(signed'(out_im)), pair_first};
+
+    always_ff @(posedge stage_clk) begin
+        if (out_valid && out_pass == PASS_C && out_position[1:0] == 2'd2) begin
+            pair_first <= {16'(signed'(out_re)), 16'(signed'(out_im))};
+        end
+    end
+
+    // A pair whose write cycle is one of the reads waits a cycle in the write buffer.
+    assign pair_write = pair_buffered ? ~(read_next | feed_next) : pair_new & ~(read_next | feed_next);
+
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
+            pair_buffered <= 1'b0;
             reorder_write <= 1'b0;
+            reorder_read <= 1'b0;
         end else begin
-            reorder_write <= out_valid & (out_pass == PASS_C) & out_position[0];
+            if (pair_new && (pair_buffered || read_next || feed_next)) begin
+                pair_buffered <= 1'b1;
+            end else if (pair_write) begin
+                pair_buffered <= 1'b0;
+            end
+            reorder_write <= pair_write;
+            reorder_read <= read_next | feed_next;
         end
     end
 
     always_ff @(posedge stage_clk) begin
-        reorder_write_address <= {out_position[1], out_position[2], out_position[3], out_position[4], out_position[5], out_position[6]};
-        reorder_write_half <= out_position[7];
-        reorder_write_data <= {16'(signed'(out_re)), 16'(signed'(out_im))};
+        if (pair_new && (pair_buffered || read_next || feed_next)) begin
+            pair_buffer_address <= pair_new_address;
+            pair_buffer_data <= pair_new_data;
+        end
+        reorder_write_address <= pair_buffered ? pair_buffer_address : pair_new_address;
+        reorder_write_data <= pair_buffered ? pair_buffer_data : pair_new_data;
+        reorder_read_address <= read_next ? reorder_address(read_pair) : reorder_address(feed_pair);
     end
 
     // order of this block, with 0 taken as 1 and 6 or 7 as 5
@@ -159,30 +225,29 @@ module twill_output_stage #(
         end
     end
 
-    // reorder reads
-    assign read_offset = phase - READ_FIRST_PHASE;
-
+    // output bus reads
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_issue <= 1'b0;
             read_delay_1 <= 1'b0;
             read_delay_2 <= 1'b0;
+            feed_delay <= '0;
         end else begin
-            read_issue <= c_enable & (phase >= READ_FIRST_PHASE) & (phase <= READ_LAST_PHASE) & phase[0];
+            read_issue <= read_next;
             read_delay_1 <= read_issue;
             read_delay_2 <= read_delay_1;
+            feed_delay <= {feed_delay[6:1], feed_next};
         end
     end
 
     always_ff @(posedge stage_clk) begin
-        reorder_read_address <= read_offset[6:1];
-        read_first_1 <= reorder_read_address == 6'd0;
+        if (read_next) begin
+            read_first_1 <= read_pair == 8'd128;
+            read_last_1 <= read_pair == 8'd254;
+        end
         read_first_2 <= read_first_1;
-        read_last_1 <= reorder_read_address == 6'd63;
         read_last_2 <= read_last_1;
     end
-
-    assign reorder_read = read_issue;
 
     // pair to samples, the second one waits a cycle
     always_ff @(posedge stage_clk or negedge rst_n) begin
@@ -217,7 +282,7 @@ module twill_output_stage #(
         end
     end
 
-    // slicers
+    // slicers of the output bus
     twill_slicer #(
         .ENGINE_WIDTH (W)
     ) u_slicer_i (
@@ -240,7 +305,47 @@ module twill_output_stage #(
         .decision   (decision_q)
     );
 
-    // decision input, zeros for the first 128 positions of pass B
+    // decision feed: the first sample of a pair two cycles after its read, the second two cycles later
+    always_ff @(posedge stage_clk) begin
+        if (feed_delay[3]) begin
+            feed_hold_re <= reorder_read_data[48 +: W];
+            feed_hold_im <= reorder_read_data[32 +: W];
+        end
+    end
+
+    always_comb begin
+        if (feed_delay[3]) begin
+            feed_re = reorder_read_data[16 +: W];
+            feed_im = reorder_read_data[0 +: W];
+        end else begin
+            feed_re = feed_hold_re;
+            feed_im = feed_hold_im;
+        end
+    end
+
+    twill_slicer #(
+        .ENGINE_WIDTH (W)
+    ) u_feed_slicer_i (
+        .clk        (stage_clk),
+        .order      (block_order),
+        .sample     (feed_re),
+        .soft_value (),
+        .index      (),
+        .decision   (feed_decision_i)
+    );
+
+    twill_slicer #(
+        .ENGINE_WIDTH (W)
+    ) u_feed_slicer_q (
+        .clk        (stage_clk),
+        .order      (block_order),
+        .sample     (feed_im),
+        .soft_value (),
+        .index      (),
+        .decision   (feed_decision_q)
+    );
+
+    // decision input of pass B, zeros at even positions
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_valid <= 1'b0;
@@ -250,16 +355,16 @@ module twill_output_stage #(
     end
 
     always_ff @(posedge stage_clk) begin
-        if (slice_valid_2) begin
-            decision_re <= W'(signed'(decision_i));
-            decision_im <= W'(signed'(decision_q));
+        if (feed_delay[5] || feed_delay[7]) begin
+            decision_re <= W'(signed'(feed_decision_i));
+            decision_im <= W'(signed'(feed_decision_q));
         end else begin
             decision_re <= '0;
             decision_im <= '0;
         end
     end
 
-    // output registers, symbol j in phase 379 + j
+    // output registers, symbol j in phase 346 + j
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             output_valid_1 <= 1'b0;
@@ -343,10 +448,17 @@ module twill_output_stage #(
         end
     end
 
-    // sliced decisions feed exactly the phases 504..631 of the decision register
+    // sliced decisions feed exactly the odd positions of pass B, phases 531..785 of the decision register
     always_ff @(posedge clk) begin
-        if (b_enable && phase >= DECISION_SLICED_PHASE - 10'd1 && phase <= DECISION_LAST_PHASE + 10'd1) begin
-            assert (slice_valid_2 == ((phase >= DECISION_SLICED_PHASE) && (phase <= DECISION_LAST_PHASE)));
+        if (b_enable && phase >= DECISION_FIRST_PHASE - 10'd1 && phase <= DECISION_LAST_PHASE + 10'd1) begin
+            assert ((feed_delay[5] || feed_delay[7]) == ((phase >= DECISION_FIRST_PHASE) && (phase <= DECISION_LAST_PHASE) && !phase[0]));
+        end
+    end
+
+    // the write buffer holds one pair at most
+    always_ff @(posedge clk) begin
+        if (rst_n && pair_new && pair_buffered) begin
+            assert (pair_write);
         end
     end
 

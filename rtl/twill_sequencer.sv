@@ -16,8 +16,12 @@ module twill_sequencer (
 
     localparam logic [9:0] LAST_PHASE = 10'd895;
 
+    // Period -2 is idle and starts at phase 502, so that period -1 starts 394 cycles after it and period 0 at the
+    // first strobe plus 1292, where the revised schedule has block 0.
+    localparam logic [9:0] START_PHASE = 10'd502;
+
     // period count 0 is period -2, 1 is period -1, 2 is period 0, 3 is every later period
-    localparam logic [1:0] PERIOD_WINDOW_FIRST = 2'd0;
+    localparam logic [1:0] PERIOD_IDLE = 2'd0;
     localparam logic [1:0] PERIOD_INIT_TAPS = 2'd1;
     localparam logic [1:0] PERIOD_FIRST_BLOCK = 2'd2;
     localparam logic [1:0] PERIOD_STEADY = 2'd3;
@@ -34,7 +38,7 @@ module twill_sequencer (
     always_comb begin
         next_period_count = period_count;
         if (start_pending) begin
-            next_period_count = PERIOD_WINDOW_FIRST;
+            next_period_count = PERIOD_IDLE;
         end else if (period_end && period_count != PERIOD_STEADY) begin
             next_period_count = period_count + 2'd1;
         end
@@ -60,7 +64,9 @@ module twill_sequencer (
             period_first <= 1'b0;
         end else begin
             period_first <= period_start;
-            if (period_start) begin
+            if (start_pending) begin
+                phase <= START_PHASE;
+            end else if (period_end) begin
                 phase <= '0;
             end else if (running) begin
                 phase <= phase + 10'd1;
@@ -71,7 +77,7 @@ module twill_sequencer (
     // period flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            period_count <= PERIOD_WINDOW_FIRST;
+            period_count <= PERIOD_IDLE;
             a_enable <= 1'b0;
             b_enable <= 1'b0;
             c_enable <= 1'b0;
@@ -81,11 +87,11 @@ module twill_sequencer (
             parity <= 1'b0;
         end else if (period_start) begin
             period_count <= next_period_count;
-            a_enable <= 1'b1;
+            a_enable <= next_period_count != PERIOD_IDLE;
             b_enable <= next_period_count[1];
             c_enable <= next_period_count[1];
             first_block <= next_period_count == PERIOD_FIRST_BLOCK;
-            window_first <= next_period_count == PERIOD_WINDOW_FIRST;
+            window_first <= next_period_count == PERIOD_INIT_TAPS;
             init_taps <= next_period_count == PERIOD_INIT_TAPS;
             parity <= ~start_pending & ~parity;
         end

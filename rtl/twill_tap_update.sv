@@ -5,7 +5,6 @@ module twill_tap_update #(
   input  logic                      rst_n,
   input  logic                      running,
   input  logic [9:0]                phase,
-  input  logic                      period_first,
   input  logic                      b_enable,
   input  logic                      first_block,
   input  logic                      init_taps,
@@ -15,17 +14,19 @@ module twill_tap_update #(
   input  logic [3:0]                step_fb,
   input  logic [4:0]                cursor,
   input  logic                      tap_reset_pending,
-  input  logic [ENGINE_WIDTH-1:0]   engine_out_re,
-  input  logic [ENGINE_WIDTH-1:0]   engine_out_im,
   input  logic [31:0]               ff_read_data,
   input  logic [31:0]               fb_read_data,
-  input  logic [4*ENGINE_WIDTH-1:0] eq_read_data,
+  input  logic [4*ENGINE_WIDTH-1:0] bank_read_data,
+  input  logic [4*ENGINE_WIDTH-1:0] previous_read_data,
   input  logic [2*ENGINE_WIDTH-1:0] rx0_read_data,
   input  logic [2*ENGINE_WIDTH-1:0] rx1_read_data,
   output logic                      tap_read_request,
   output logic [7:0]                tap_read_address,
-  output logic                      eq_read_request,
-  output logic [7:0]                eq_read_address,
+  output logic                      bank_read_request,
+  output logic                      bank_read_bank,
+  output logic [7:0]                bank_read_address,
+  output logic                      previous_read_request,
+  output logic [7:0]                previous_read_address,
   output logic                      rx_read_request,
   output logic                      rx_read_bank,
   output logic [7:0]                rx_read_address,
@@ -34,8 +35,7 @@ module twill_tap_update #(
   output logic [31:0]               ff_write_data,
   output logic [31:0]               fb_write_data,
   output logic                      write_pending,
-  output logic                      check_valid,
-  output logic [7:0]                check_position,
+  output logic                      rx_reads_pending,
   output logic                      tap_reset_done
 );
 
@@ -50,19 +50,18 @@ module twill_tap_update #(
   localparam logic signed [SUM_WIDTH-1:0] TAP_MAX = SUM_WIDTH'(32767);
   localparam logic signed [SUM_WIDTH-1:0] TAP_MIN = -SUM_WIDTH'(32768);
 
-  function automatic logic [7:0] reverse(input logic [7:0] value);
-    for (int i = 0; i < 8; i++) begin
-      reverse[i] = value[7-i];
-    end
-  endfunction
-
-  // Position pos is in stage s in phase 644 + pos + s, so that the engine delivers
-  // X_p in stage 4 and the tap write is on port A in phase 648 + pos + 6.
+  // The stream of period p updates block p - 1 with the step sizes and freeze of block p - 1, which are kept from
+  // the previous period, and is first used by C(p + 1). Slot i handles bins k0 = n(2i) and k1 = k0 + 128 from the
+  // words i (Z) and 128 + i (X) of the bank of block p - 1 and the word 128 + i of X_(p-2) in the other bank.
+  // A slot is requested in cycle q, one before its first access in phase s = q + 1: Z in s, X in s + 1, X_(p-2)
+  // in s + 1 or in s, and R and the taps of k0 in s + 1 and of k1 in s + 2. The taps of k0 are written in s + 10.
   logic       start;
-  logic       head_valid;
-  logic [7:0] head_position;
-  logic [9:1] stage_valid;
-  logic [7:0] stage_position [1:9];
+  logic       stream_active;
+  logic [7:0] slot_count;
+  logic       slot;
+  logic       slot_table;
+  logic       previous_early;
+  logic       read_mode;
   logic       write_mode;
   logic       init_mode;
   logic       reset_requested;
@@ -70,7 +69,10 @@ module twill_tap_update #(
   logic [3:0] shift_ff;
   logic [3:0] shift_fb;
   logic [4:0] cursor_delay;
-  logic       normal_mode;
+  logic       hold_next;
+  logic       kept_freeze;
+  logic [3:0] kept_step_ff;
+  logic [3:0] kept_step_fb;
 
   // tap reset request
   // The request is taken when an update stream starts, so a request raised during a period
@@ -94,14 +96,14 @@ module twill_tap_update #(
     end
   end
 
-  // The configuration is taken at the start of the stream, which ends in the next period.
-  assign start = running && phase == 10'd643 && (b_enable || init_taps);
-  assign normal_mode = write_mode && !init_mode;
+  // The stream after the first block and after an initialisation is held, as the apply of its period used taps
+  // that the update no longer matches.
+  assign start = running && phase == 10'd246 && (b_enable || init_taps);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_position <= 8'd0;
+      stream_active <= 1'b0;
+      read_mode <= 1'b0;
       write_mode <= 1'b0;
       init_mode <= 1'b0;
       reset_requested <= 1'b0;
@@ -109,33 +111,110 @@ module twill_tap_update #(
       shift_ff <= 4'd0;
       shift_fb <= 4'd0;
       cursor_delay <= 5'd0;
+      hold_next <= 1'b1;
+      kept_freeze <= 1'b0;
+      kept_step_ff <= 4'd0;
+      kept_step_fb <= 4'd0;
     end else if (start) begin
-      head_valid <= 1'b1;
-      head_position <= 8'd0;
-      write_mode <= init_taps || reset_sampled || !(freeze || first_block);
+      stream_active <= 1'b1;
+      read_mode <= !(init_taps || reset_sampled || hold_next || kept_freeze);
+      write_mode <= init_taps || reset_sampled || !(hold_next || kept_freeze);
       init_mode <= init_taps || reset_sampled;
       reset_requested <= reset_sampled;
-      bank <= parity;
-      shift_ff <= step_ff;
-      shift_fb <= step_fb;
+      bank <= ~parity;
+      shift_ff <= kept_step_ff;
+      shift_fb <= kept_step_fb;
       cursor_delay <= cursor;
-    end else if (head_valid) begin
-      head_valid <= head_position != 8'd255;
-      head_position <= head_position + 8'd1;
+      hold_next <= first_block || init_taps || reset_sampled;
+      kept_freeze <= freeze;
+      kept_step_ff <= step_ff;
+      kept_step_fb <= step_fb;
+    end else if (stream_active && phase == 10'd555) begin
+      stream_active <= 1'b0;
     end
   end
 
+  // slot table: every other cycle to phase 466, then one slot in four cycles around the output bus
+  always_comb begin
+    if (phase >= 10'd247 && phase <= 10'd465) begin
+      slot_table = phase[0];
+    end else if (phase >= 10'd468 && phase <= 10'd520) begin
+      slot_table = phase[1:0] == 2'd0;
+    end else if (phase >= 10'd530 && phase <= 10'd542) begin
+      slot_table = phase[1:0] == 2'd2;
+    end else begin
+      slot_table = 1'b0;
+    end
+  end
+
+  assign slot = stream_active && slot_table && !slot_count[7];
+
+  // X_(p-2) is read in s where the reorder write of the output stage has s + 1 (odd slots 13 to 109)
+  assign previous_early = slot_count[0] && slot_count[6:0] >= 7'd13 && slot_count[6:0] <= 7'd109;
+
+  logic       slot_1;
+  logic       slot_2;
+  logic       slot_3;
+  logic       slot_4;
+  logic       early_1;
+  logic       early_2;
+  logic       early_3;
+  logic       early_4;
+  logic [6:0] slot_index_1;
+  logic [6:0] slot_index_2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      for (int i = 1; i <= 9; i++) begin
-        stage_position[i] <= 8'd0;
+      slot_count <= 8'd0;
+      slot_1 <= 1'b0;
+      slot_2 <= 1'b0;
+      slot_3 <= 1'b0;
+      slot_4 <= 1'b0;
+      early_1 <= 1'b0;
+      early_2 <= 1'b0;
+      early_3 <= 1'b0;
+      early_4 <= 1'b0;
+      slot_index_1 <= 7'd0;
+      slot_index_2 <= 7'd0;
+    end else begin
+      if (start) begin
+        slot_count <= 8'd0;
+      end else if (slot) begin
+        slot_count <= slot_count + 8'd1;
+      end
+      slot_1 <= slot;
+      slot_2 <= slot_1;
+      slot_3 <= slot_2;
+      slot_4 <= slot_3;
+      early_1 <= previous_early;
+      early_2 <= early_1;
+      early_3 <= early_2;
+      early_4 <= early_3;
+      slot_index_1 <= slot_count[6:0];
+      slot_index_2 <= slot_index_1;
+    end
+  end
+
+  // bins of a slot, k0 requested in the cycle after the slot request and k1 in the next; bin_valid[j] is set
+  // j + 1 cycles after the request of its bin
+  logic [6:0] slot_bin;
+  logic [8:0] bin_valid;
+  logic [7:0] bin_index [9];
+
+  assign slot_bin = {slot_index_1[1], slot_index_1[3], slot_index_1[6], slot_index_1[5], slot_index_1[4],
+                     slot_index_1[2], slot_index_1[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= '0;
+      for (int i = 0; i < 9; i++) begin
+        bin_index[i] <= 8'd0;
       end
     end else begin
-      stage_valid <= {stage_valid[8:1], head_valid};
-      stage_position[1] <= head_position;
-      for (int i = 2; i <= 9; i++) begin
-        stage_position[i] <= stage_position[i-1];
+      bin_valid <= {bin_valid[7:0], slot_1 || slot_2};
+      bin_index[0] <= slot_2 ? {1'b1, bin_index[0][6:0]} : {1'b0, slot_bin};
+      for (int i = 1; i < 9; i++) begin
+        bin_index[i] <= bin_index[i-1];
       end
     end
   end
@@ -145,109 +224,82 @@ module twill_tap_update #(
       write_pending <= 1'b0;
       tap_reset_done <= 1'b0;
     end else begin
-      if (start) begin
-        write_pending <= init_taps || reset_sampled || !(freeze || first_block);
-      end else if (stage_valid[9] && stage_position[9] == 8'd255) begin
-        write_pending <= 1'b0;
+      if (tap_write_request) begin
+        write_pending <= bin_index[8] != 8'd255;
       end
-      tap_reset_done <= stage_valid[9] && stage_position[9] == 8'd255 && init_mode && reset_requested;
-    end
-  end
-
-  // prefetch of the taps of positions 240..255, whose port B slots the next apply takes
-  logic       prefetch_valid;
-  logic [3:0] prefetch_index;
-  logic [3:1] prefetch_stage_valid;
-  logic [3:0] prefetch_stage_index [1:3];
-  logic [31:0] prefetch_ff [16];
-  logic [31:0] prefetch_fb [16];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch_valid <= 1'b0;
-      prefetch_index <= 4'd0;
-      prefetch_stage_valid <= '0;
-      for (int i = 1; i <= 3; i++) begin
-        prefetch_stage_index[i] <= 4'd0;
-      end
-    end else begin
-      if (running && b_enable && phase == 10'd318) begin
-        prefetch_valid <= 1'b1;
-        prefetch_index <= 4'd0;
-      end else if (prefetch_valid) begin
-        prefetch_valid <= prefetch_index != 4'd15;
-        prefetch_index <= prefetch_index + 4'd1;
-      end
-      prefetch_stage_valid <= {prefetch_stage_valid[2:1], prefetch_valid};
-      prefetch_stage_index[1] <= prefetch_index;
-      prefetch_stage_index[2] <= prefetch_stage_index[1];
-      prefetch_stage_index[3] <= prefetch_stage_index[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (prefetch_stage_valid[3]) begin
-      prefetch_ff[prefetch_stage_index[3]] <= ff_read_data;
-      prefetch_fb[prefetch_stage_index[3]] <= fb_read_data;
+      tap_reset_done <= bin_valid[8] && bin_index[8] == 8'd255 && init_mode && reset_requested;
     end
   end
 
   // operand requests
-  logic tap_stream_request;
+  logic request_k0;
+  logic request_k1;
 
-  assign eq_read_request = head_valid && normal_mode;
-  assign eq_read_address = reverse(head_position);
-  assign rx_read_request = stage_valid[1] && normal_mode;
+  assign request_k0 = slot_1 && read_mode;
+  assign request_k1 = slot_2 && read_mode;
+  assign bank_read_request = (slot || slot_1) && read_mode;
+  assign bank_read_bank = bank;
+  assign bank_read_address = slot ? {1'b0, slot_count[6:0]} : {1'b1, slot_index_1};
+  assign previous_read_request = ((slot && previous_early) || (slot_1 && !early_1)) && read_mode;
+  assign previous_read_address = slot ? {1'b1, slot_count[6:0]} : {1'b1, slot_index_1};
+  assign rx_read_request = request_k0 || request_k1;
   assign rx_read_bank = bank;
-  assign rx_read_address = reverse(stage_position[1]);
-  assign tap_stream_request = stage_valid[4] && normal_mode && !(&stage_position[4][7:4]);
-  assign tap_read_request = tap_stream_request || prefetch_valid;
-  assign tap_read_address = prefetch_valid ? reverse({4'b1111, prefetch_index}) : reverse(stage_position[4]);
-  assign check_valid = stage_valid[4] && normal_mode;
-  assign check_position = stage_position[4];
+  assign rx_read_address = request_k0 ? {1'b0, slot_bin} : {1'b1, bin_index[0][6:0]};
+  assign tap_read_request = rx_read_request;
+  assign tap_read_address = rx_read_address;
+  assign rx_reads_pending = stream_active && read_mode && (!slot_count[7] || slot_1 || slot_2);
 
-  // stage 3: C = (-1)^k X_(p-1) - Z_p
+  // words to bins: Z arrives two cycles after its slot, X and X_(p-2) three, and both bins of a word take the
+  // error stage in the two cycles after that
+  logic [4*W-1:0] z_word;
+  logic [4*W-1:0] z_pair;
+  logic [4*W-1:0] x_pair;
+  logic [4*W-1:0] previous_word;
+  logic [4*W-1:0] previous_pair;
+
+  always_ff @(posedge clk) begin
+    if (slot_3) begin
+      z_word <= bank_read_data;
+      previous_word <= previous_read_data;
+    end
+    if (slot_4) begin
+      z_pair <= z_word;
+      x_pair <= bank_read_data;
+      previous_pair <= early_4 ? previous_word : previous_read_data;
+    end
+  end
+
+  // stage 4: E = sat(X_p + (-1)^k X_(p-1) - Z_p)
+  logic                  second_bin;
   logic signed [W-1:0]   z_re;
   logic signed [W-1:0]   z_im;
+  logic signed [W-1:0]   x_re;
+  logic signed [W-1:0]   x_im;
   logic signed [W-1:0]   previous_re;
   logic signed [W-1:0]   previous_im;
   logic                  odd_bin;
-  logic signed [W+1:0]   signed_previous_re;
-  logic signed [W+1:0]   signed_previous_im;
-  logic signed [W+1:0]   offset_re;
-  logic signed [W+1:0]   offset_im;
-  logic signed [W-1:0]   previous_delay_re [2];
-  logic signed [W-1:0]   previous_delay_im [2];
-
-  assign z_re = eq_read_data[4*W-1:3*W];
-  assign z_im = eq_read_data[3*W-1:2*W];
-  assign previous_re = eq_read_data[2*W-1:W];
-  assign previous_im = eq_read_data[W-1:0];
-  assign odd_bin = stage_position[3][7];
-  assign signed_previous_re = odd_bin ? -(W+2)'(previous_re) : (W+2)'(previous_re);
-  assign signed_previous_im = odd_bin ? -(W+2)'(previous_im) : (W+2)'(previous_im);
-
-  always_ff @(posedge clk) begin
-    offset_re <= signed_previous_re - (W+2)'(z_re);
-    offset_im <= signed_previous_im - (W+2)'(z_im);
-    previous_delay_re[0] <= previous_re;
-    previous_delay_im[0] <= previous_im;
-    previous_delay_re[1] <= previous_delay_re[0];
-    previous_delay_im[1] <= previous_delay_im[0];
-  end
-
-  // stage 4: E = sat(X_p + C)
-  logic [2*W-1:0]        r_word;
   logic signed [W+2:0]   error_sum_re;
   logic signed [W+2:0]   error_sum_im;
   logic signed [W-1:0]   error_re;
   logic signed [W-1:0]   error_im;
+  logic signed [W-1:0]   previous_delay_re;
+  logic signed [W-1:0]   previous_delay_im;
+  logic [2*W-1:0]        r_word;
+  logic [2*W-1:0]        r_delay;
   logic signed [W-1:0]   r_re;
   logic signed [W-1:0]   r_im;
 
+  assign second_bin = bin_index[3][7];
+  assign z_re = second_bin ? z_pair[4*W-1:3*W] : z_pair[2*W-1:W];
+  assign z_im = second_bin ? z_pair[3*W-1:2*W] : z_pair[W-1:0];
+  assign x_re = second_bin ? x_pair[4*W-1:3*W] : x_pair[2*W-1:W];
+  assign x_im = second_bin ? x_pair[3*W-1:2*W] : x_pair[W-1:0];
+  assign previous_re = second_bin ? previous_pair[4*W-1:3*W] : previous_pair[2*W-1:W];
+  assign previous_im = second_bin ? previous_pair[3*W-1:2*W] : previous_pair[W-1:0];
+  assign odd_bin = bin_index[3][0];
+  assign error_sum_re = (W+3)'(x_re) - (W+3)'(z_re) + (odd_bin ? -(W+3)'(previous_re) : (W+3)'(previous_re));
+  assign error_sum_im = (W+3)'(x_im) - (W+3)'(z_im) + (odd_bin ? -(W+3)'(previous_im) : (W+3)'(previous_im));
   assign r_word = bank ? rx1_read_data : rx0_read_data;
-  assign error_sum_re = (W+3)'($signed(engine_out_re)) + (W+3)'(offset_re);
-  assign error_sum_im = (W+3)'($signed(engine_out_im)) + (W+3)'(offset_im);
 
   always_ff @(posedge clk) begin
     if (error_sum_re > ERROR_MAX) begin
@@ -264,8 +316,11 @@ module twill_tap_update #(
     end else begin
       error_im <= error_sum_im[W-1:0];
     end
-    r_re <= r_word[2*W-1:W];
-    r_im <= r_word[W-1:0];
+    previous_delay_re <= previous_re;
+    previous_delay_im <= previous_im;
+    r_delay <= r_word;
+    r_re <= r_delay[2*W-1:W];
+    r_im <= r_delay[W-1:0];
   end
 
   // stages 5 to 7: E conj(R) and E conj(X_(p-1)) with the rounding constant 2^(S-1),
@@ -320,7 +375,7 @@ module twill_tap_update #(
   ) u_fb_re (
     .clk(clk),
     .a({error_im, error_re}),
-    .b({previous_delay_im[1], previous_delay_re[1]}),
+    .b({previous_delay_im, previous_delay_re}),
     .bias(fb_bias),
     .sum(fb_product_re)
   );
@@ -335,36 +390,32 @@ module twill_tap_update #(
   ) u_fb_im (
     .clk(clk),
     .a({error_re, error_im}),
-    .b({previous_delay_im[1], previous_delay_re[1]}),
+    .b({previous_delay_im, previous_delay_re}),
     .bias(fb_bias),
     .sum(fb_product_im)
   );
 
-  // stage 8: step shift, and the old taps from port B or from the prefetch buffer
+  // stage 8: step shift, and the old taps read six cycles earlier
   logic signed [SHIFTED_WIDTH-1:0] ff_step_re;
   logic signed [SHIFTED_WIDTH-1:0] ff_step_im;
   logic signed [SHIFTED_WIDTH-1:0] fb_step_re;
   logic signed [SHIFTED_WIDTH-1:0] fb_step_im;
-  logic [31:0]                     ff_old [2];
-  logic [31:0]                     fb_old [2];
-  logic [7:0]                      init_angle [2];
+  logic [31:0]                     ff_old [6];
+  logic [31:0]                     fb_old [6];
+  logic [7:0]                      init_angle;
 
   always_ff @(posedge clk) begin
     ff_step_re <= $signed(ff_product_re) >>> shift_ff;
     ff_step_im <= $signed(ff_product_im) >>> shift_ff;
     fb_step_re <= $signed(fb_product_re) >>> shift_fb;
     fb_step_im <= $signed(fb_product_im) >>> shift_fb;
-    if (&stage_position[7][7:4]) begin
-      ff_old[0] <= prefetch_ff[stage_position[7][3:0]];
-      fb_old[0] <= prefetch_fb[stage_position[7][3:0]];
-    end else begin
-      ff_old[0] <= ff_read_data;
-      fb_old[0] <= fb_read_data;
+    ff_old[0] <= ff_read_data;
+    fb_old[0] <= fb_read_data;
+    for (int i = 1; i < 6; i++) begin
+      ff_old[i] <= ff_old[i-1];
+      fb_old[i] <= fb_old[i-1];
     end
-    ff_old[1] <= ff_old[0];
-    fb_old[1] <= fb_old[0];
-    init_angle[0] <= 8'(reverse(stage_position[7]) * cursor_delay);
-    init_angle[1] <= init_angle[0];
+    init_angle <= 8'(bin_index[7] * cursor_delay);
   end
 
   // stage 9: new taps
@@ -379,10 +430,10 @@ module twill_tap_update #(
   logic [15:0]                     init_re;
   logic [15:0]                     init_im;
 
-  assign ff_sum_re = SUM_WIDTH'($signed(ff_old[1][31:16])) + SUM_WIDTH'(ff_step_re);
-  assign ff_sum_im = SUM_WIDTH'($signed(ff_old[1][15:0])) + SUM_WIDTH'(ff_step_im);
-  assign fb_sum_re = SUM_WIDTH'($signed(fb_old[1][31:16])) + SUM_WIDTH'(fb_step_re);
-  assign fb_sum_im = SUM_WIDTH'($signed(fb_old[1][15:0])) + SUM_WIDTH'(fb_step_im);
+  assign ff_sum_re = SUM_WIDTH'($signed(ff_old[5][31:16])) + SUM_WIDTH'(ff_step_re);
+  assign ff_sum_im = SUM_WIDTH'($signed(ff_old[5][15:0])) + SUM_WIDTH'(ff_step_im);
+  assign fb_sum_re = SUM_WIDTH'($signed(fb_old[5][31:16])) + SUM_WIDTH'(fb_step_re);
+  assign fb_sum_im = SUM_WIDTH'($signed(fb_old[5][15:0])) + SUM_WIDTH'(fb_step_im);
 
   function automatic logic signed [15:0] saturate_tap(input logic signed [SUM_WIDTH-1:0] value);
     if (value > TAP_MAX) begin
@@ -400,13 +451,13 @@ module twill_tap_update #(
   assign fb_new_im = saturate_tap(fb_sum_im);
 
   twill_tap_init u_init (
-    .angle(init_angle[1]),
+    .angle(init_angle),
     .tap_re(init_re),
     .tap_im(init_im)
   );
 
-  assign tap_write_request = stage_valid[9] && write_mode;
-  assign tap_write_address = reverse(stage_position[9]);
+  assign tap_write_request = bin_valid[8] && write_mode;
+  assign tap_write_address = bin_index[8];
   assign ff_write_data = init_mode ? {init_re, init_im} : {ff_new_re, ff_new_im};
   assign fb_write_data = init_mode ? 32'd0 : {fb_new_re, fb_new_im};
 
