@@ -455,10 +455,11 @@ module twill_output_stage #(
         end
     end
 
-    // the write buffer holds one pair at most
+    // the output bus and the decision feed read in different cycles, and the write buffer holds one pair at most
     always_ff @(posedge clk) begin
-        if (rst_n && pair_new && pair_buffered) begin
-            assert (pair_write);
+        if (rst_n) begin
+            assert (!(read_next && feed_next));
+            assert (!(pair_new && pair_buffered) || pair_write);
         end
     end
 

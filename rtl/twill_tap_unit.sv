@@ -503,7 +503,7 @@ module twill_tap_unit #(
   // The update's reads of R_(p-1) end before A(p + 1) writes R_(p+1) into the same bank.
   always @(posedge clk) begin
     if (rst_n && r_write && update_rx_reads_pending) begin
-      assert (update_rx_bank != parity);
+      assert (update_rx_bank != rx1_write);
     end
   end
 

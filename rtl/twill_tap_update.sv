@@ -96,8 +96,8 @@ module twill_tap_update #(
     end
   end
 
-  // The stream after the first block and after an initialisation is held, as the apply of its period used taps
-  // that the update no longer matches.
+  // The stream starts a cycle ahead of the first slot request. The update of block 0 is held, and so is the one of
+  // a block whose Z was formed with taps that an initialisation has replaced since.
   assign start = running && phase == 10'd246 && (b_enable || init_taps);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,7 +161,6 @@ module twill_tap_update #(
   logic       early_3;
   logic       early_4;
   logic [6:0] slot_index_1;
-  logic [6:0] slot_index_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,7 +174,6 @@ module twill_tap_update #(
       early_3 <= 1'b0;
       early_4 <= 1'b0;
       slot_index_1 <= 7'd0;
-      slot_index_2 <= 7'd0;
     end else begin
       if (start) begin
         slot_count <= 8'd0;
@@ -191,7 +189,6 @@ module twill_tap_update #(
       early_3 <= early_2;
       early_4 <= early_3;
       slot_index_1 <= slot_count[6:0];
-      slot_index_2 <= slot_index_1;
     end
   end
 
@@ -249,8 +246,8 @@ module twill_tap_update #(
   assign tap_read_address = rx_read_address;
   assign rx_reads_pending = stream_active && read_mode && (!slot_count[7] || slot_1 || slot_2);
 
-  // words to bins: Z arrives two cycles after its slot, X and X_(p-2) three, and both bins of a word take the
-  // error stage in the two cycles after that
+  // words to bins: Z is in the read register in s + 2, X and X_(p-2) in s + 3, and the bins of a word take the
+  // error stage in s + 4 and s + 5
   logic [4*W-1:0] z_word;
   logic [4*W-1:0] z_pair;
   logic [4*W-1:0] x_pair;
