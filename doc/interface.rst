@@ -145,7 +145,7 @@ Output bus
 ----------
 
 Block p's outputs are its symbols in order, one per cycle. The output for slot 128p + i (i from 0 to 127) is on the
-ports in cycle t0 + 2302 + 896p + i with ``out_valid`` high, and ``out_valid`` is low in the other 768 cycles of each
+ports in cycle t0 + 1767 + 896p + i with ``out_valid`` high, and ``out_valid`` is low in the other 768 cycles of each
 period, so slot 0's output is the first after a core reset. The interval from a block's last symbol to its last output
 is the same for every block and is derived in the *Twill-FDE specification*, section *Sizes and margins*. With cursor d
 = 0, an ideal channel and the initial taps, ``out_soft`` equals the received symbol of the same slot.
@@ -262,7 +262,8 @@ done when it sees the request low. A new request therefore waits until the core 
 * clear_status: the core clears ``symbol_missing`` and ``symbol_collision`` when it takes the request.
 * tap_reset: the core takes the request when a period's tap update starts, as the *Twill-FDE specification*, section
   *Configuration timing*, gives. The next block is the first equalized with the initial taps, and done is set once the
-  last of them is written.
+  last of them is written. The block after it is equalized with the initial taps as well, because the core does not
+  apply the update of the block in progress when it takes the request.
 
 MSE and status
 ~~~~~~~~~~~~~~

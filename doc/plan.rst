@@ -30,8 +30,10 @@ block m are the last 128 samples (the valid half) of the inverse transform of it
 * E = X_m + (-1)^k X_(m-1) - Z_m is the error spectrum. The factor (-1)^k shifts X_(m-1) by half a window, so the
   first two terms are the spectrum of the decisions aligned with Z_m's window.
 * The taps follow block LMS: W_k += mu_f conj(R_m) E and B_k += mu_b conj(X_(m-1)) E, once per block, unless frozen.
+  The update of block m is added to the taps then in memory and first used by block m + 2, a block LMS with a delay
+  of one block.
 
-The engine makes three passes per block period:
+The engine makes three passes in period m, in the order C, A, B:
 
 .. list-table::
    :header-rows: 1
@@ -40,23 +42,31 @@ The engine makes three passes per block period:
    * - Pass
      - Direction
      - Content
-   * - A
-     - forward
-     - window m + 2, two periods ahead of the block's inverse pass
-   * - B
-     - forward
-     - 128 zeros followed by the decisions of block m, giving X_m
    * - C
      - inverse
      - Z_m, giving the time-domain window of block m, of which the valid half is sliced
+   * - A
+     - forward
+     - window m + 1, a period ahead of its inverse pass
+   * - B
+     - forward
+     - 128 zeros followed by the decisions of block m, giving X_m
 
 Two properties follow from this structure, and the reference model reports both on its test channels. The error spectrum
 includes the discarded half of the window, so the taps settle away from the least-squares point. On the 20 dB notch
-channel at 4-QAM the model (``python3 model/study.py``) settles 2.66 dB above the floor of an error taken on the valid
-half alone, or 2.03 dB without feedback; that floor needs a tap gain of 6.3, beyond the 16-bit taps' 4.0. The feedback
+channel at 4-QAM the model (``python3 model/study.py``) settles 2.68 dB above the floor of an error taken on the valid
+half alone, or 2.06 dB without feedback; that floor needs a tap gain of 6.3, beyond the 16-bit taps' 4.0. The feedback
 from the previous block reaches only the outputs within the channel's post-cursor span of the block start, so its gain
-is small on short channels: between -0.63 and 0.00 dB on the four test channels. The same runs fixed the step-size
+is small on short channels: between -0.62 and 0.00 dB on the four test channels. The same runs fixed the step-size
 defaults of the registers at step_ff = 3 and step_fb = 8.
+
+The update waits a block because the schedule that meets the latency limit has no room for it before C(m + 1)'s
+apply (section *Block schedule*). Against an update first used by block m + 1, every test channel settles within
+0.25 dB at the defaults, with no symbol error in the settled blocks, 1024-QAM at W = 14 included, and acquires up to
+five blocks later (run record schedule r1). A step_ff of 2 is no longer usable: the echo channel does not acquire in
+100 blocks (-5.2 dB and 1,786 symbol errors in the settled blocks at step_fb = 8), and the multipath channel acquires
+only by block 65. With the input 3 dB above its nominal level (multipath, 4-QAM) the equalizer settles at -28.7 dB at
+step_ff = 3, 0.5 dB worse than with the earlier update, still without symbol errors.
 
 
 Units and memories
@@ -74,13 +84,13 @@ Units and memories
    * - ``twill_input_stage``
      - registers the symbol pins, assigns strobes to slots, writes the receive window and streams it to pass A
    * - ``twill_engine``
-     - radix-2² single-path delay feedback (SDF) transform, natural order in, bit-reversed order out, forward
-       and inverse
+     - radix-2² single-path delay feedback (SDF) transform, forward and inverse, with input and output in the
+       permuted orders of its stage delays
    * - ``twill_tap_unit``
-     - tap apply (Z = W R + B X), tap update and initialisation, and the spectrum memories
+     - tap apply (Z = W R + B X), tap update and initialisation, the spectrum memories and the write buffer of X
    * - ``twill_output_stage`` and ``twill_slicer``
-     - slices the valid half of pass C, reorders it to symbol order, drives the output bus, feeds the decisions to pass
-       B and accumulates the MSE
+     - slices the valid half of pass C, reorders it to symbol order in pairs with a write buffer, drives the output
+       bus, feeds the decisions to pass B and accumulates the MSE
    * - ``twill_ring``
      - ring node, registers and both crossings between ``ring_clk`` and ``clk``
    * - wrappers
@@ -99,7 +109,7 @@ Units and memories
      - receive window, one slot per word at address slot mod 256
    * - ``u_delay128``, ``u_delay64``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - delay lines of engine stages 1 and 2
+     - delay lines of engine stages 4 and 5
    * - ``u_ff_taps``, ``u_fb_taps``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - W_k and B_k at address k
@@ -108,10 +118,15 @@ Units and memories
      - R_m at address k, in bank m mod 2
    * - ``u_eq_spectrum``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - {Z_m, X_(m-1)} at address k
+     - spectrum bank 0: Z_m and X_m of the even blocks, two bins a word, and the reorder buffer of the output stage
    * - ``u_dec_spectrum``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - X_m at address k in bits [31:0], and between those uses the reorder buffer of the output stage
+     - spectrum bank 1: the same for the odd blocks
+
+Spectrum bank m mod 2 holds block m's spectra two bins a word, bins k and k + 128 in half 0 (bits [31:0]) and half 1
+(bits [63:32]). Word i, for i from 0 to 127, holds the Z_m pair of bins n(2i) and n(2i) + 128, with n the engine's
+input order (section *Transform engine*), and word 128 + i the X_m pair of the same bins. Between update m - 1's
+reads of X_(m-2) and B(m)'s writes of X_m, words 128 to 255 hold the reorder buffer of C(m).
 
 Every macro sits behind its wrapper. A wrapper drives MEN with the enable, WEN with enable and write, REN with enable
 and not write, ties ``A_DLY`` and ``B_DLY`` high and the BIST pins low, and passes the bit mask through (a mask bit of 1
@@ -140,22 +155,32 @@ for s of at least 1. Negation in a conjugate or in a multiplication by -j satura
 Transform engine
 ~~~~~~~~~~~~~~~~
 
-The engine is a 256-point decimation-in-frequency SDF pipeline of eight stages whose delays halve from 128 in stage 1 to
-1 in stage 8. Stages 1 and 2 keep their delay lines in ``u_delay128`` and ``u_delay64``, the others in flops. Each
-sample carries its position t within its pass (0 to 255), its pass and a valid bit through the pipeline.
+The engine is a 256-point decimation-in-frequency SDF pipeline of eight stages. Stage s pairs the samples whose
+positions differ in bit d_s, with d = (0, 2, 4, 7, 6, 5, 3, 1), so the stage delays are 1, 4, 16, 128, 64, 32, 8 and 2
+from stage 1 to stage 8. Stages 4 and 5 keep their delay lines in ``u_delay128`` and ``u_delay64``, the others in
+flops. Each sample carries its position t within its pass (0 to 255), its pass and a valid bit through the pipeline.
+Bit lists below are written from bit 7 down. Input position t takes sample n(t) = {t[0], t[2], t[4], t[7], t[6],
+t[5], t[3], t[1]} of the pass, its logical position, and stage s treats t[d_s] as bit 8 - s of it, so the arithmetic
+is that of the stage order 128, 64, ..., 1 on the logical positions.
 
 1. An inverse pass conjugates its input: (re, im) becomes (re, neg(im)).
-2. Stage s combines the earlier partner a (bit 8 - s of t is 0) with the later partner b (that bit is 1) into the sum
+2. Stage s combines the earlier partner a (bit d_s of t is 0) with the later partner b (that bit is 1) into the sum
    a + b, which keeps the earlier position, and the difference a - b, which takes the later one. Both are exact at
    W + 1 bits. Odd stages saturate each result with sat_W, even stages take sat_W(rnd(x, 1)), because the largest
    difference rounds to one step past full scale.
-3. Before each even stage, a sample is multiplied by -j, (re, im) becoming (im, neg(re)), when bits 8 - s' and 7 - s'
-   of its position are both 1, s' being the odd stage just done (after stage 1, t[7] and t[6]).
-4. After stages 2, 4 and 6 every sample is multiplied by the twiddle W_256^e with e = t[5:0] (t[7] + 2 t[6]),
-   e = 4 t[3:0] (t[5] + 2 t[4]) and e = 16 t[1:0] (t[3] + 2 t[2]) respectively, all mod 256. With c and s the twiddle
-   integers, re' = sat_W(rnd(re c + im s, 14)) and im' = sat_W(rnd(im c - re s, 14)). For e = 0 the sample passes
-   unchanged.
-5. The output at position t is bin bitrev8(t). An inverse pass conjugates its output.
+3. Before each even stage, a sample is multiplied by -j, (re, im) becoming (im, neg(re)), when bits d_s' and d_(s'+1)
+   of its position are both 1, s' being the odd stage just done: t[0] and t[2] after stage 1, t[4] and t[7] after
+   stage 3, t[6] and t[5] after stage 5, t[3] and t[1] after stage 7.
+4. After stages 2, 4 and 6 every sample is multiplied by the twiddle W_256^e with e = l[5:0] (l[7] + 2 l[6]),
+   e = 4 l[3:0] (l[5] + 2 l[4]) and e = 16 l[1:0] (l[3] + 2 l[2]) respectively, all mod 256, where l = n(t) is the
+   logical position. With c and s the twiddle integers, re' = sat_W(rnd(re c + im s, 14)) and im' = sat_W(rnd(im c -
+   re s, 14)). For e = 0 the sample passes unchanged.
+5. The output at position t is bin k(t) = {t[1], t[3], t[5], t[6], t[7], t[4], t[2], t[0]}, or time index k(t) for an
+   inverse pass, which conjugates its output.
+
+Every unit keeps a natural position count t and forms its addresses from it by wiring n and k. From the output order
+of one pass to the input order of the next, bin k moves between position bits 0 and 1, 2 and 3, 4 and 5, and 6 and 7,
+so a conversion between passes costs at most 64 + 16 + 4 + 1 = 85 cycles.
 
 A forward pass computes the DFT divided by 16 and an inverse pass the inverse DFT multiplied by 16, so both are unitary
 and an inverse of a forward pass returns its input up to rounding. Passes C are inverse, passes B and A forward.
@@ -168,23 +193,27 @@ presented in cycle c leaves the engine from a flop in cycle c + 255 + L, for eve
 Tap apply
 ~~~~~~~~~
 
-For each bin k of pass C(p), in natural order, Z = W_k R_p + B_k X_(p-1) is formed exactly, and each part goes to the
-engine as sat_W(rnd(part, 13)). X_(p-1) is zero for the first block after a core reset.
+For each bin k of pass C(p), in the engine's input order, Z = W_k R_p + B_k X_(p-1) is formed exactly, and each part
+goes to the engine as sat_W(rnd(part, 13)). X_(p-1) is zero for the first block after a core reset.
 
 Tap update
 ~~~~~~~~~~
 
-The update of block p runs as B(p) leaves the engine, bin k = bitrev8(position):
+The update of block m runs in period m + 1, after C(m + 1)'s apply has read the taps, with block m's step sizes, and
+for each bin k:
 
-* E = sat_W(X_p + (-1)^k X_(p-1) - Z_p), with the sum formed exactly first.
-* new W_k = sat_16(W_k + rnd(conj(R_p) E, S_f)) with S_f = 8 + step_ff.
-* new B_k = sat_16(B_k + rnd(conj(X_(p-1)) E, S_b)) with S_b = 8 + step_fb.
+* E = sat_W(X_m + (-1)^k X_(m-1) - Z_m), with the sum formed exactly first.
+* new W_k = sat_16(W_k + rnd(conj(R_m) E, S_f)) with S_f = 8 + step_ff.
+* new B_k = sat_16(B_k + rnd(conj(X_(m-1)) E, S_b)) with S_b = 8 + step_fb.
 
-The complex products are exact and each part is rounded on its own. The stream writes nothing when the taps are frozen
-or for block 0, whose X_(p-1) is forced to zero (first-block hold). The stream writes the initial taps instead of the
-update in period -1 and whenever a tap reset is taken. These are B_k = 0 and W_k = (round(8192 cos theta), -round(8192
-sin theta)) with theta = 2 pi k d / 256, d being the cursor delay, which places the main cursor at output d. The
-initialisation reads nothing and has priority over freeze and the first-block hold.
+W_k and B_k on the right are the taps in memory, which C(m + 1) has used, and C(m + 2) is the first pass to use the
+result. The complex products are exact and each part is rounded on its own. The stream writes nothing when block m is
+frozen, for block 0, whose X_(m-1) is forced to zero (first-block hold), and for a block whose period ran a tap
+initialisation, since its Z was formed with the discarded taps. The two blocks after an initialisation therefore use
+the initial taps. The stream writes the initial taps instead of the update in period -1 and whenever a tap reset is
+taken. These are B_k = 0 and W_k = (round(8192 cos theta), -round(8192 sin theta)) with theta = 2 pi k d / 256, d
+being the cursor delay, which places the main cursor at output d. The initialisation reads nothing and has priority
+over freeze and the holds.
 
 Slicer and MSE
 ~~~~~~~~~~~~~~
@@ -207,10 +236,10 @@ Periods
 ~~~~~~~
 
 The sequencer counts phases 0 to 895 in each period. After a core reset it is idle until the first symbol strobe is in
-the pin register, in cycle t0, which is slot 0. Period p then starts in cycle S0 + 896p with S0 = t0 + 1794. Periods -2
-and -1 run before period 0 and start at t0 + 2 and t0 + 898. Pass A runs from period -2 on, so that windows 0 and 1 are
-transformed before block 0's inverse pass. Passes C and B run from period 0 on, and period -1 carries the tap
-initialisation. Once started the sequencer never stops or waits.
+the pin register, in cycle t0, which is slot 0. It starts in cycle t0 + 2 at phase 502 of an idle period -2, so that
+period -1 starts at t0 + 396 and period p in cycle S0 + 896p with S0 = t0 + 1292. Pass A runs from period -1 on, and
+period -1 transforms window 0 and carries the tap initialisation. Passes C and B run from period 0 on. Once started
+the sequencer never stops or waits.
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +253,14 @@ initialisation. Once started the sequencer never stops or waits.
      - 0 to 255
      - 271 to 526
      - tap apply
-   * - B(p)
-     - 377 to 632
-     - 648 to 903, of which 896 to 903 are phases 0 to 7 of period p + 1
-     - output stage (positions 0 to 127 are zeros)
-   * - A(p + 2)
-     - 640 to 895
-     - 15 to 270 of period p + 1
+   * - A(p + 1)
+     - 274 to 529
+     - 545 to 800
      - receive window
+   * - B(p)
+     - 530 to 785
+     - 801 to 1056, of which 896 to 1056 are phases 0 to 160 of period p + 1
+     - decision feed (zeros at the even positions)
 
 The sequencer gives every unit, from flops, ``running``, the phase, a pulse at phase 0 and the flags of the current
 period: the enables of passes C, B and A, ``first_block`` (p = 0), ``window_first`` (this period's pass A reads window
@@ -244,45 +273,56 @@ Strobes are assigned to slots as the interface specification, section *Symbol in
 7i + 4, and exactly one word is then written through port A of ``u_rx_window`` at address i mod 256: the slot's symbol,
 or zero.
 
-Pass A(p + 2) reads window index n = t, slot 128(p + 1) + t, in period p. The read of position t is addressed through
-port B in phase 637 + t and presented to the engine in phase 640 + t. For window 0 the old half (n < 128) is zero. The
-last slot of block m is written in cycle t0 + 896m + 893 and read from t0 + 896m + 894.
+Pass A(p + 1) reads window index n(t), slot 128p + n(t), in period p. The read of position t is addressed through port
+B in phase 271 + t and presented to the engine in phase 274 + t. For window 0 the old half (n < 128) is zero. Window
+index 227, slot 128m + 99 of block m, is read at position 31 in phase 302 and binds the schedule: its slot is written
+in cycle t0 + 896m + 697 and read in the next. The last slot of a block is read at position 255 in phase 526.
 
 Tap apply and update
 ~~~~~~~~~~~~~~~~~~~~
 
-The apply of C(p) reads R_p, X_(p-1), W_k and B_k for bin k in phase k - 7 and presents the result on the engine's apply
-input in phase k, so it starts in phase 889 of period p - 1. It writes {Z_p, X_(p-1)} to ``u_eq_spectrum`` at address k
-once Z is formed, within phases 0 to about 262.
+The apply of C(p) reads R_p, W_k and B_k for bin k = n(t) in phase t - 7 and presents Z on the engine's apply input in
+phase t, so it starts in phase 889 of period p - 1. For even t it also reads the X_(p-1) word of bins k and k + 128,
+word 128 + (t >> 1) of bank (p - 1) mod 2, and for p = 0 it forces X_(-1) to zero and reads nothing. For odd t it
+writes the Z_p word of bins k - 128 and k, word t >> 1 of bank p mod 2, in phase t + 1 (2 to 256).
 
-The update of block p takes the engine output of B(p) at position pos in phase 648 + pos and writes both tap macros
-through port A by phase 654 + pos, so the stream ends in phase 13 of period p + 1. For positions 0 to 239 its operands
-are read about three cycles before the engine output. Positions 240 to 255, the bins with k[3:0] = 1111, are handled
-apart because the apply of C(p + 1) holds the tap read ports and ``u_eq_spectrum`` from phase 889:
+B(p)'s output at position t, phase 801 + t, is bin k(t). Bins k and k + 128 leave at positions t and t + 2 (t[1] = 0
+and 1), and their word is written after the second, in phase 802 + t for t[1] = 1, to word 128 + {t[6], t[7], t[4],
+t[5], t[2], t[3], t[0]} of bank p mod 2. Where that phase is one of the apply's X reads of the bank, the odd phases from
+889 of period p, the word waits a cycle in a one-word write buffer, which 43 of the 128 words do. The words 170 and 171
+are written in phases 76 and 78 of period p + 1 and read by the apply in the next cycle, and the last word is written
+in phase 162. R_m from pass A(m) is written to bank m mod 2 at address k(t) in phase 546 + t of period m - 1.
 
-* Their operands (W_k, B_k, Z_p, X_(p-1) and R_p) are prefetched into a 16-entry flop buffer between phases 300 and 600.
-* Their X_p is not written to ``u_dec_spectrum`` but kept in a second 16-entry flop buffer, from which the apply
-  of C(p + 1) takes it.
-
-X_p of positions 0 to 239 is written to ``u_dec_spectrum`` in phases 649 to 888. R_m from pass A(m) is written to bank m
-mod 2 at address bitrev8(position). In period -1 there is no pass B, and the initialisation stream runs on the phases
-alone.
+The tap stream of period p handles block p - 1, with block p - 1's step sizes and freeze, which the tap unit keeps from
+period p - 1. It starts in phase 246. Slot i, for i from 0 to 127, handles the bins k0 = n(2i) and k1 = k0 + 128 and
+starts in phase s = 248 + 2i for i up to 109 (248 to 466), 469 + 4(i - 110) for i from 110 to 123 (469 to 521) and
+531 + 4(i - 124) for the last four (531 to 543). The slot reads word i (Z_(p-1)) of bank (p - 1) mod 2 in s and word
+128 + i (X_(p-1)) in s + 1, word 128 + i of bank p mod 2 (X_(p-2)) in s + 1, or in s in the odd slots 13 to 109, where
+the output stage has that bank in s + 1, and R_(p-1), W and B of k0 in s + 1 and of k1 in s + 2. It writes W and B of
+k0 in s + 10 and of k1 in s + 11, in phases 258 to 554 over the stream. Its last read of R_(p-1) is in phase 545, and
+A(p + 1) writes that bank from phase 546. An initialisation stream writes the initial taps in the same write phases
+and reads nothing, and a held stream reads and writes nothing. In period -1 there is no pass B, and the
+initialisation stream runs on the phases alone.
 
 Output stage
 ~~~~~~~~~~~~
 
-During C(p) output the sample at position pos is time index j = bitrev8(pos). Only the valid half (j from 128, the odd
-positions) is kept: sample j is written in the next cycle to reorder word (j - 128) >> 1, half j & 1 (half 0 being bits
-[31:0]). The pair (j, j + 1), j even, is read in phase 372 + j, and samples j and j + 1 are sliced and presented on the
-engine's decision input in phases 377 + j and 378 + j. Positions 0 to 127 of B(p) carry zeros with the valid bit set.
-Symbol j of block p leaves the output stage's last register in phase 379 + j and the port register in phase 380 + j.
+C(p)'s output at position t, phase 271 + t, is time index j = k(t). Only the valid half (j from 128, t[1] = 1) is
+kept, and it leaves in pairs (j, j + 1), j even, at positions t and t + 1. The pair is written after its second sample,
+in phase 272 + t for t = 3 mod 4, to reorder word 128 + r of bank p mod 2, r = t >> 2 = {j[3], j[4], j[5], j[2], j[6],
+j[1]}, with sample j in half 0. Where the output bus reads the bank in that phase (the 16 pairs j = 152 to 158, 184 to
+190, 216 to 222 and 248 to 254) the pair waits a cycle in a one-word write buffer. The output bus reads the pair in
+phase 339 + j, and symbol j of block p leaves the output stage's last register in phase 346 + j and the port register
+in phase 347 + j. The decision feed reads the pair of B input positions t and t + 2, t = 1 mod 4, in phase 525 + t, and
+samples n(t) and n(t) + 1 reach the engine's decision input in phases 530 + t and 532 + t. The output bus and the
+decision feed each slice their own stream. B(p)'s even positions carry zeros with the valid bit set.
 
 Memory use by phase
 ~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 24 42 34
 
    * - Memory and port
      - User
@@ -291,47 +331,50 @@ Memory use by phase
      - slot writes
      - every seventh cycle
    * - ``u_rx_window`` B
-     - pass A reads
-     - 637 to 892
+     - pass A(p + 1) reads
+     - 271 to 526
    * - ``u_ff_taps``, ``u_fb_taps`` A
-     - update or initialisation writes of block p
-     - by 654 to 909
+     - update or initialisation writes of period p's stream
+     - 258 to 554
    * - ``u_ff_taps``, ``u_fb_taps`` B
-     - apply of C(p), prefetch, update reads
-     - 889 of p - 1 to 248, within 300 to 600, about 645 to 884
+     - apply of C(p), update reads
+     - 889 of p - 1 to 248, 249 to 545
    * - ``u_rx_spectrum`` bank p mod 2
-     - apply of C(p), prefetch, update reads
-     - as the tap read ports
+     - apply reads of R_p
+     - 889 of p - 1 to 248
    * - ``u_rx_spectrum`` bank (p + 1) mod 2
-     - writes of R_(p+1) from A(p + 1)
-     - 15 to 270 plus the write pipeline
-   * - ``u_eq_spectrum``
-     - apply writes, prefetch, update reads
-     - 0 to about 262, within 300 to 600, about 645 to 884
-   * - ``u_dec_spectrum``
-     - apply reads of X_(p-1), reorder writes, reorder reads, X_p writes
-     - 889 of p - 1 to 248, odd phases 273 to 527, even phases 500 to 626, 649 to 888
+     - update reads of R_(p-1), writes of R_(p+1) from A(p + 1)
+     - 249 to 545, 546 to 801
+   * - spectrum bank (p - 1) mod 2
+     - apply reads of X_(p-1), the last of B(p - 1)'s X_(p-1) writes, update reads of Z_(p-1) and X_(p-1)
+     - odd phases 889 of p - 1 to 247, to 162, 248 to 544
+   * - spectrum bank p mod 2
+     - Z_p writes, update reads of X_(p-2), reorder writes, output bus, decision feed, X_p writes
+     - even phases 2 to 256, 249 to 544, 275 to 528, odd phases 467 to 593, 526 to 778, 804 to 162 of p + 1
+
+The apply's X reads, the output bus and the decision feed use a spectrum bank at fixed phases, a waiting write takes
+the next cycle they leave free, and the update's slot table fits around both. The update reads its own block's bank in
+every cycle of a slot, so over the output bus's reads it gets one slot in four cycles and pauses 41 cycles in all.
 
 Streams across a period boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two streams cross a period boundary: the apply of C(p) begins in phase 889 of period p - 1, and the update of block p
-ends in phase 13 of period p + 1. Each takes its enables, flags, bank parity and configuration from the period it
-belongs to, never from the live period flags. The apply of C(0) therefore runs and forces X_(-1) to zero from phase 889
-of period -1, where the live flags still say that no pass C runs. The initialisation of period -1 writes all 256 bins,
-including the eight (k = 31, 63, ..., 255) whose positions 248 to 255 leave the engine after period 0 has begun, where
-the live flags already call for the first-block hold. Both units latch these values when their stream starts.
+Two streams cross a period boundary: the apply of C(p) begins in phase 889 of period p - 1, and B(p)'s output and its
+X_p writes end in phase 162 of period p + 1. Each takes its enables, flags and bank parity from the period it belongs
+to, never from the live period flags, and latches them when it starts. The apply of C(0) therefore runs and forces
+X_(-1) to zero from phase 889 of period -1, where the live flags still say that no pass C runs. The tap stream lies
+within its period but updates the previous block, whose configuration it keeps.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The core keeps a pending configuration, taken from the ring, and an active one. At phase 0 of each period the active
 configuration (freeze, order, step_ff, step_fb and cursor) is loaded from the pending one. The configuration of period p
-applies to all of block p: its slicing, outputs and MSE, its tap update through phase 13 of period p + 1, and a tap
-initialisation run in that period. The update stream samples the tap-reset request when it starts, in phase 643 of every
-period from -1 on, and a request seen then turns that period's stream into the initialisation stream. While the
-sequencer is not running, the active configuration follows the pending one at once, so a configuration written before
-the first symbol applies to period -1 and block 0.
+applies to all of block p: its slicing, outputs and MSE, its tap update in period p + 1, for which the tap unit keeps
+block p's freeze and step sizes, and a tap initialisation run in period p, which takes its cursor. The update stream
+samples the tap-reset request when it starts, in phase 246 of every period from -1 on, and a request seen then turns
+that period's stream into the initialisation stream. While the sequencer is not running, the active configuration
+follows the pending one at once, so a configuration written before the first symbol applies to period -1 and block 0.
 
 
 Sizes and margins
@@ -354,47 +397,57 @@ read that the SRAM timing requires.
      - 16 cycles
      - requirement at most 24
    * - start of B(p), b
-     - phase 377
-     - slicer and reorder latency s = 8 after the conversion to symbol order, b = 353 + L + s
-   * - B(p) end to A(p + 2) start, engine input
-     - 7 idle cycles
-     - phases 633 to 639, which is 31 - (L + s), so passes B and A never share the input
-   * - engine output, A(p + 2) end to C(p + 1) start
-     - 0 idle cycles
-     - 1166 + 1 = 896 + 271
-   * - tap loop, update write to apply read of a bin
-     - 9 spare cycles
-     - worst bin k = 15: written by 648 + 240 + 6 = 894, read in 896 + 15 - 7 = 904
-   * - reorder, write of a sample to read of its pair
-     - 0 spare cycles
-     - worst j = 143 (position 241): written in 513, read in 514
+     - phase 530
+     - b = 896 - (271 + 85 + 7 + 3): pass delay, order conversion, apply lead, and one cycle each for the output
+       flop, the write before the read and the second bin of a word
+   * - start of A(p + 1)
+     - phase 274
+     - b - 256, so that A(p + 1) and B(p) abut on the engine input, and S0 places window index 227's read in the cycle
+       after its slot is written
+   * - engine input idle
+     - 18 and 110 cycles
+     - phases 256 to 273 and 786 to 895
+   * - first output, symbol 128 on the port
+     - phase 475
+     - the update's last read of R_(p-1) in phase 545 after 41 cycles of pause
    * - receive window, write of a slot to its first read
      - 0 spare cycles
-     - last slot of block m written in t0 + 896m + 893, read in t0 + 896m + 894
+     - window index 227, written in t0 + 896m + 697 and read in t0 + 896m + 698
+   * - X_p, write to C(p + 1)'s apply read
+     - 0 spare cycles
+     - words 170 and 171, written in phases 76 and 78 of period p + 1
+   * - R_(p-1), update's last read to A(p + 1)'s first write
+     - 0 spare cycles
+     - read in phase 545, written from 546
+   * - reorder buffer, write of a pair to its read
+     - 8 spare cycles to the output bus, 166 to the decision feed
+     - from the cycle model
+   * - reorder word over X_(p-2), update read to reorder write
+     - 25 spare cycles
+     - from the cycle model
+   * - taps, read of a tap to its rewrite
+     - 8 spare cycles
+     - update read in s + 1, write in s + 10
    * - receive window, last read of a slot to its overwrite
-     - 260 spare cycles
-     - worst slot at window index 128
-   * - X_p flop buffer, engine output to apply read
-     - 15 spare cycles
-     - worst bin k = 15: out in 888, read in 904
-   * - X_p in ``u_dec_spectrum``, write to apply read
-     - 22 spare cycles
-     - worst over the bins of positions 0 to 239
-   * - boundary buffers
-     - 16 (64 + 6W) + 16 (2W) flops, 2,816 at W = 14
-     - operands of the prefetch plus X_p of the last 16 positions, about 0.18 mm² as scan flops (an estimate)
+     - 204 spare cycles
+     - from the cycle model
+   * - write buffers
+     - 2 words, 128 flops at W = 14
+     - one word each for X_p and the reorder pairs, each 4W data bits, 7 address bits and a valid bit; the pair
+       registers of the two-bin words add about 250 flops at W = 14 (an estimate)
    * - latency, last symbol to last output
-     - 1,540 cycles
-     - from t0 + 896m + 889 to S0 + 896m + 635, against the requirement of 1,100
+     - 1,005 cycles
+     - from t0 + 896m + 889 to S0 + 896m + 602, against the requirement of 1,100
    * - latency spread
      - 0 cycles
      - fixed phases for every block with nominal strobes, and up to 3 cycles either way for a strobe elsewhere in
        its window
 
-The reorder buffer and the receive window run without a spare cycle, so a register added on either path moves the whole
-schedule. The latency misses its requirement by 440 cycles. Pass A cannot run in the period that inverts its window,
-because C(m) and B(m) leave no 256-cycle slot early enough, so each window is transformed a period ahead. The figure
-stands as an open item until a schedule meets it (see the *Twill-FDE design review*, items R1 and S1).
+The window read, C(p + 1)'s read of X_p and the update's last read of R_(p-1) run without a spare cycle, so a register
+added on the window read, the X_p path to C(p + 1), the output bus or the update moves the whole schedule. Each later
+phase of the first output adds a cycle of latency and frees about a cycle of the update, and the cycle model accepts
+every first output from phase 475 to 492. At phase 474 the update's reads of R_(p-1) run past A(p + 1)'s writes. The
+model also accepts phase 473, which the schedule does not use.
 
 The cell count, the cell area and the outline are to be measured by the trial synthesis at W = 14. The requirements
 estimate about 31,000 cells, and the limits allow 62,000.
@@ -492,7 +545,7 @@ beside its pin, because a port net has no driver whose diffusion drains the char
 
 Each of the engine, the tap unit, the output stage and the ring registers has one ``twill_clock_gate``, the kit's
 ``sg13g2_slgcp_1`` with its test enable tied to ``test_mode``. The engine's gate is open while the sequencer runs, the
-output stage's in phases 260 to 645, the tap unit's while the sequencer runs, and the ring registers' on any accepted
+output stage's in phases 260 to 790, the tap unit's while the sequencer runs, and the ring registers' on any accepted
 byte or crossing activity.
 
 Each copy of a gate sits beside its group and is driven by the gate's own enable and test enable. The tree builder
@@ -581,7 +634,9 @@ RTL freeze from the trial synthesis. The first estimate, 0.45 mm² of cells and 
 after the scan swap, so the core is 2,560.32 by 1,281.42 um and the die, with its 10 um margin for the power ring,
 2,580.48 by 1,304.10 um. Placement run r4 reaches 58% utilization on it. The RTL is frozen at commit ``b3efc30``,
 whose synthesis has the same area within 0.2%, so this outline is final: die 2,580.48 by 1,304.10 um, core 2,560.32
-by 1,281.42 um. Later RTL changes need a reason from a report, a review or a failing test.
+by 1,281.42 um. Later RTL changes need a reason from a report, a review or a failing test. The schedule of the
+section *Block schedule* is such a change: run r12 failed the sign-off goal bench_latency_cycles with 1,540 cycles
+against 1,100, and the revised RTL keeps the nine macros and the ports.
 
 The macros are horizontal strips with their pins on one long edge, and they block Metal1 to Metal4. Metal5 runs east to
 west, so a signal crosses a strip only in that direction, and nothing crosses a strip north to south.
@@ -715,7 +770,7 @@ Verification
 ------------
 
 The reference model gives, for each test case, the expected outputs and MSE snapshots, and a schedule report of the
-planned schedule and of the alternatives examined. The self-checking testbench, ``tb/twill_fde_tb.sv``, is written from
+schedule in force, the frozen one and the alternative examined. The self-checking testbench, ``tb/twill_fde_tb.sv``, is written from
 this specification and the interface specification and drives the pins only. It compares every output and every MSE
 snapshot with its own reference, which must agree with the case's vectors wherever a run plays a case at the case's
 configuration. The RTL's assertions are on from the first reset in every run, and a failing assertion stops the run.
@@ -741,8 +796,8 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
        MSE_HIGH held
      - 3,200 in 25 blocks
    * - ``+test=strobes +case=missing``
-     - strobes moved at random by up to 3 cycles, the last slot of a block at its window edges, missing and doubled
-       strobes, sticky flags and their clearing
+     - strobes moved at random by up to 3 cycles, slot 99 and the last slot of a block at their window edges,
+       missing and doubled strobes, sticky flags and their clearing
      - 896 in 7 blocks
    * - ``+test=qam1024 +case=identity``
      - the case's blocks, then 1024-QAM at full scale, the slicer's corner points, out-of-grid extremes and constant
@@ -751,12 +806,13 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
    * - ``+test=config +case=multipath``
      - order, steps, freeze and cursor written in the middle of a block and just before and after a period start,
        each block checked against a single configuration, and tap reset before the first symbol, while frozen, as a
-       short write and merged with a second request
+       short write and merged with a second request; the reference checks that the two blocks after every
+       initialisation use the initial taps, and that without the hold 128 outputs of block 11 would differ
      - 1,664 in 13 blocks
    * - ``+test=reset_core +case=multipath``
      - core reset alone in mid-traffic at three points of the schedule, one with strobes at the first three edges
        after it, and the registers, MSE and STATUS after it
-     - 1,205 in 9 blocks
+     - 1,238 in 9 blocks
    * - ``+test=reset_ring +case=qam4``
      - ring reset alone in mid-traffic, released in each byte of a frame and in the idle cycle after it, a frame in
        the first cycle after it, the minimum length at every cycle of a status transfer, and the reload each time
@@ -797,7 +853,7 @@ The workload run prints these figures, which the limits bound:
      - longest interval from the edge that samples a block's last symbol to the edge on which its last output is
        valid
      - 1,100
-     - not met, the figure of the section *Sizes and margins*
+     - met, the figure of the section *Sizes and margins*
    * - ``FIGURE latency_spread_cycles N``
      - longest minus shortest of those intervals
      - 0
@@ -806,13 +862,22 @@ The workload run prints these figures, which the limits bound:
 The four-state simulation, ``tb/fourstate/run.sh`` (Icarus with the kit's memory and cell models), applies both resets
 from power-up, runs two blocks of traffic whose first outputs read never-written memory words, and then applies each
 reset alone and both together in mid-traffic. It fails on any unknown control output and reports unknown output data
-with its valid high. It passes with 512 outputs and 39 ring bytes and no unknown value of either kind, and it fails with
-``+unknown_reset``, which leaves ``rst_n`` unknown, as it must. Sign-off's ``gatesim`` repeats the bench on the
+with its valid high. On the frozen RTL it passes with 512 outputs and 39 ring bytes and no unknown value of either
+kind, and it fails with ``+unknown_reset``, which leaves ``rst_n`` unknown, as it must. It has not yet run on the
+revised RTL. Sign-off's ``gatesim`` repeats the bench on the
 synthesized and routed netlists, and its ``power`` check reads the workload's activity.
 
-The model's schedule report (``python3 -m twill_model.schedule`` in ``model/``) finds in the planned schedule no cycle
-in which two passes share the engine, no double-booked memory port and no data hazard. Its convergence study
-(``python3 study.py``) measures the settled MSE and the feedback gain on the test channels.
+The model's schedule report (``python3 -m twill_model.schedule`` in ``model/``) finds in the schedule of this
+specification no cycle in which two passes share the engine, no double-booked memory port and no data hazard over
+blocks 0 to 7 from a core reset, once with the update in every period and once with a frozen block, a tap reset and
+the hold after it, and it exits with an error otherwise. It fails, as it must, with ``--output-start 474`` and with
+``--b-start 531``. Its convergence study (``python3 study.py``) measures the settled MSE and the feedback gain on the
+test channels with the update of this specification.
+
+The engine unit bench, ``tb/engine/run.sh WIDTH SCHEDULE SEED``, builds the engine with Verilator and compares it bit
+for bit with vectors from ``model/engine_vectors.py``, passes back to back, in the period of this schedule or with
+random gaps and cut passes. It passes at widths 13 to 16 in each schedule, with seeds 3 and 11 for the random one, and
+the vectors of the stage order 128, 64, ..., 1 must make it fail.
 
 The layout checks run on the repair stage's database, ``build/flow/repair.odb``, as part of ``make signoff``, and
 ``scripts/check_floorplan.py`` also runs on the placed database in CI. Results are those of run r12 (*Twill-FDE runs*,
