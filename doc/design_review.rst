@@ -8,10 +8,12 @@ run that covers it, with its outcome. A test or run marked *planned* does not ex
 runs.
 
 Bench runs are named by their arguments and are the runs of the *Twill-FDE specification*, section *Verification*.
-All ten pass on the current RTL, and the RTL's assertions (one access per cycle on each single-port macro and each port
-of a 2P macro, at most one valid engine input per cycle) are on in every one of them from the first reset. The
-reference model's schedule report is run with ``python3 -m twill_model.schedule`` and its convergence study with
-``python3 study.py``, both in ``model/``. Layout runs are those of ``runs/runs.rst``.
+All ten pass on the revised RTL in the sign-off bench step, and the RTL's assertions (one access per cycle on each
+single-port macro and each port of a 2P macro, at most one valid engine input per cycle, every two-bin spectrum word
+written before it is read, and the update's last read of R before pass A rewrites its bank) are on in every one of them
+from the first reset. The cycle model of every memory access, the reference model's schedule report, is run with
+``python3 -m twill_model.schedule`` and the convergence study with ``python3 study.py``, both in ``model/``. Layout runs
+are those of the *Flow runs*, and the schedule run is the run record schedule r1.
 
 
 Plan review
@@ -27,33 +29,41 @@ Plan review
      - Fix or reason for none
      - Covering test or run
    * - R1
-     - Pass A of a window cannot run in the period that inverts it, because C(m) and B(m) leave no 256-cycle slot
-       early enough, so it runs a period ahead. A block's last output then follows its last symbol by 1,540 cycles
-       against the required 1,100.
+     - With the stage delays 128, 64, ..., 1 every pass takes natural input and gives bit-reversed output, and a
+       conversion between passes costs up to 225 cycles. C(m) and B(m) then leave pass A of a window no 256-cycle
+       slot in the period that inverts it, so it runs a period ahead, and a block's last output follows its last
+       symbol by 1,540 cycles against the required 1,100. The plan first took this for structural.
      - high
-     - None within one engine and the planned schedule. The requirement stays as stated and the figure stands as an
-       open item with this cause. S1 records the alternative examined since.
-     - ``+test=workload +case=multipath``, run and passed its checks. Its ``latency_cycles`` line gives the figure
-       above, over the bound, and ``latency_spread_cycles`` is 0. Reference model schedule report, run: the same
-       figure for the planned schedule.
+     - Fixed by the revised schedule of the specification's section *Block schedule*: stage delays 1, 4, 16, 128,
+       64, 32, 8, 2, whose conversions cost at most 85 cycles, the passes C(m), A(m + 1) and B(m) in period m, and
+       the update of block m in period m + 1 (V1 to V4).
+     - ``+test=workload +case=multipath`` on the revised RTL, run and passed: ``latency_cycles`` 1,005 and
+       ``latency_spread_cycles`` 0. Cycle model, run: the same figure over blocks 0 to 7 from a core reset, spread
+       0. Run record schedule r1: the order was chosen by placing the memory plan for the 426 orders whose count
+       without memory ports stays under 1,027 cycles.
    * - R2
      - With L = 16, s = 17 and T = 12 the loop bound 2L + s + T of at most 63 holds, yet B(m) still holds the engine
        input in the cycles where A(m + 2) starts.
      - medium
-     - Second bound L + s of at most 31. The schedule fixes L = 16 and s = 8 (B starts at phase 377), which leaves
-       seven idle cycles before pass A.
-     - Reference model schedule report, run: no cycle in which two passes share the engine. Engine input assertion
-       in all ten bench runs, run and passed.
+     - In the frozen schedule a second bound L + s of at most 31 with s = 8 started B at phase 377, seven cycles
+       before pass A. The revised schedule runs A(m + 1) in phases 274 to 529 and B(m) from 530, so the two abut
+       without sharing a cycle, and B's start follows V1's rule instead of that bound.
+     - Cycle model, run: ``engine passes sharing a cycle: 0``. Engine input assertion in all ten bench runs on the
+       revised RTL, run and passed. Engine unit bench (``tb/engine/run.sh``), passes back to back, in the revised
+       period and with random gaps and cut passes at widths 13 to 16, run and passed.
    * - R3
      - At the period boundary C(m + 1)'s first reads meet the update's last reads on port B of both tap macros, the
        update's reads meet the apply's writes on ``u_eq_spectrum``, and B(m)'s last writes meet C(m + 1)'s reads on
        ``u_dec_spectrum``, each for several cycles.
      - high
-     - The operands of the last 16 update positions are prefetched into a 16-entry flop buffer in phases 300 to 600,
-       and X_m of those positions stays in a second 16-entry buffer for the apply. Every port's use by phase is
+     - The update of block m runs in period m + 1 after C(m + 1)'s apply, so the two no longer meet on the tap
+       ports, and the frozen schedule's boundary prefetch buffers are removed. {X_m, Z_m} lie two bins a word in
+       spectrum bank m mod 2, so each stream on a bank needs it every other cycle, and one-word write buffers for X
+       and for the reorder pairs take a write whose cycle a fixed read holds. Every port's use by phase is
        tabulated in the specification.
-     - Reference model schedule report, run: no double-booked port and no data hazard. SRAM port assertions in all
-       ten bench runs, run and passed.
+     - Cycle model, run: ``memory accesses 59136, double-booked cycles 0, data hazards 0``, and ``memory accesses
+       54656, double-booked cycles 0, data hazards 0`` with freeze and a tap reset. SRAM port assertions in all ten
+       bench runs on the revised RTL, run and passed.
    * - R4
      - After a core reset C(0) reads X_(-1) and pass A reads the old half of window 0, neither ever written. The
        unknown value spreads over every bin and into the taps, so no output after a reset can be checked.
@@ -62,19 +72,21 @@ Plan review
        written in period -1 (S3), and streams across a period boundary keep their own period's flags (P1).
      - ``+test=reset_min +seed=1 +case=identity`` and ``+test=reset_min +seed=2 +case=qam4``, both resets at
        their minimum from power-up, run and passed, and passed again with flops and memories starting at all ones
-       and at random values (``+verilator+rand+reset+1`` and ``+2``). Four-state
-       simulation ``tb/fourstate/run.sh``, run and passed: no unknown control output, and no unknown output data with
-       its valid high, after reads of never-written words. It fails with ``+unknown_reset``, as it must. Netlist runs
-       with random memory contents (planned).
+       and at random values (``+verilator+rand+reset+1`` and ``+2``), on the revised RTL. Four-state
+       simulation ``tb/fourstate/run.sh`` on the frozen RTL, run and passed: no unknown control output, and no unknown
+       output data with its valid high, after reads of never-written words. It fails with ``+unknown_reset``, as it
+       must. The four-state simulation of the revised RTL (planned). Netlist runs with random memory contents
+       (planned).
    * - R5
      - Pass A read block m + 2's last sample at phase 895, while a symbol sampled in that cycle is readable only from
        897. A late or missing strobe gave a stale sample in every later block.
      - high
-     - The start-up offset places the last slot's write one cycle before its read, and the slot closes three cycles
-       after its nominal cycle. Strobes take the nearest slot (S4), which replaces the plan's allowance of 14 cycles
-       of lateness.
-     - ``+test=strobes +case=missing``, with the last slot of four blocks at its window edges and the other strobes
-       moved at random by up to 3 cycles, run and passed.
+     - The start-up offset places the write of the binding slot one cycle before its read, and the slot closes three
+       cycles after its nominal cycle. The binding slot was the last of a block and is slot 99 (window index 227)
+       in the revised schedule. Strobes take the nearest slot (S4), which replaces the plan's allowance of 14
+       cycles of lateness.
+     - ``+test=strobes +case=missing`` on the revised RTL, with slot 99 of every block and the last slot of four
+       blocks at their window edges and the other strobes moved at random by up to 3 cycles, run and passed.
    * - R6
      - With a toggle handshake, a ring reset after one transfer (request and acknowledge both 1) clears the request,
        the core sees a change and applies the ring's reset values. The outcome depends on the toggle parity.
@@ -130,17 +142,17 @@ Plan review
      - medium
      - None within three passes, since no transform is free for the error, and the structure is the requirements'.
        The reference model measures the floor and the specification states it.
-     - Reference model convergence study, run. On the notch channel the settled MSE lies 2.66 dB above the
-       least-squares floor with feedback and 2.03 dB without, where the floor assumes a peak tap gain of 6.3 that
-       the 16-bit taps cannot hold.
+     - Reference model convergence study with the revised update, run. On the notch channel the settled MSE lies
+       2.68 dB above the least-squares floor with feedback and 2.06 dB without, where the floor assumes a peak tap
+       gain of 6.3 that the 16-bit taps cannot hold.
    * - R13
      - Feedback from the previous block acts only on outputs within the channel's post-cursor span of the block
        start. On a one-symbol echo only output 0 gains, and the gain found was 0.0 dB.
      - low
      - None within the requirements, which fix the feedback on the previous block's decisions. The reference model
        reports the feedback gain.
-     - Reference model convergence study with and without feedback, run. The feedback gain lies between -0.63 and
-       +0.00 dB on the four test channels.
+     - Reference model convergence study with the revised update, with and without feedback, run. The feedback
+       gain lies between -0.62 and +0.00 dB on the four test channels.
 
 
 Second review
@@ -164,10 +176,12 @@ Second review
        C(m + 1)'s on the taps' single read port for as long. No arrangement of the nine memories was found that
        carries this.
      - high
-     - Still open. The latency limit stays unmet with the planned schedule. The exact figure of the alternative and
-       its first double-booked cycle are in the model's schedule report.
-     - Reference model schedule report, run. The alternative gives 1,163 cycles rather than the claimed figure, and
-       double-books the port of ``u_dec_spectrum`` and port B of both tap macros from phase 889 of period 0.
+     - The stage-order argument holds and the claimed figure does not. The revision takes another order whose
+       conversions are swaps of adjacent position bits as well, moves the update to the next period and keeps two
+       bins a word in the spectrum banks, which frees the ports that the alternative double-books (R1, V1 to V4).
+     - Cycle model, run. The alternative gives 1,163 cycles rather than the claimed figure, and double-books the
+       port of ``u_dec_spectrum`` and port B of both tap macros from phase 889 of period 0 in the frozen memory
+       plan. The revised schedule passes the same checks (R3).
    * - S2
      - The ECO's output budget of 3.6 ns leaves 3.45 ns for the insertion delay to the output port registers, their
        clock-to-output and the wire to the southern third. A base tree built to its 2.7 ns limit leaves 0.75 ns for
@@ -263,3 +277,70 @@ These cases were found while the specification was written.
      - None yet. Carrying the pending configuration in the status bundle removes it. A host that resets the ring
        writes its configuration again.
      - None yet (planned with the fix).
+
+
+Review of revision 1
+--------------------
+
+The revised schedule of the specification's section *Block schedule* was reviewed against the requirements for faults
+in operation, at limits and at mode changes, and against the budgets, by reading and arithmetic. The cycle model's
+probes ``--b-start 531`` and ``--output-start 474`` each move one phase of the schedule and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - V1
+     - The decision spectrum reaches C(m + 1) late. With B(m) a phase later, at 531, word 170 of bank m mod 2, the
+       X_m pair of bins 104 and 232, is not yet written when C(m + 1)'s apply reads it in phase 77, and the apply
+       takes the reorder samples still in the word instead of X_m.
+     - high
+     - B(m) starts at phase 530 and A(m + 1) at 274, by the rule b = 896 - (271 + 85 + 7 + 3), in which the output
+       flop, the write before the read and the second bin of a word take a cycle each. A one-word write buffer takes
+       the X words whose write cycle is one of the apply's reads.
+     - Cycle model, run: ``memory accesses 59136, double-booked cycles 0, data hazards 0``. With ``--b-start 531``
+       it reports ``data hazards 28`` and fails, the first ``spectrum0 apply C(1) X104 wants ('X', 0, 104), finds
+       ('y', 0, 232)`` in phase 77 of period 1. ``+test=workload +case=multipath`` on the revised RTL, every output
+       against the model's vectors, and the write-before-read assertion on the two-bin words in all ten bench
+       runs, run and passed.
+   * - V2
+     - The first update after a tap reset adds a gradient formed with the discarded taps. A reset taken in period p
+       writes the initial taps for C(p + 1), and the stream of period p + 1 would add block p's update, whose Z the
+       old taps formed, so C(p + 2) would not start from the initial taps. In the config run's reset of period 9
+       this changes 128 outputs of block 11.
+     - low
+     - The update after a tap initialisation is held, as after the first block, so the two blocks after the reset
+       use the initial taps.
+     - ``+test=config +case=multipath`` on the revised RTL, run and passed: after the tap resets of periods 5 and 9
+       the bench's reference checks that the two blocks after each use the initial taps, and the design's outputs,
+       which its taps decide, are compared with the reference. With ``+unheld_reference`` the reference
+       applies the update and the run fails at block 11, as it must. Cycle model with freeze and a tap reset, run:
+       a held stream in the period after the initialisation, no double-booked cycle and no hazard.
+   * - V3
+     - The reorder buffer, the output bus and the update's reads overload one bank. In period p the update of block
+       p - 1 reads its own block's bank in every cycle of a slot and X_(p-2) from the bank that C(p)'s reorder writes
+       and the output bus's reads, a pair every other cycle, also use. Paused for them, the update runs late: with
+       the first output at phase 474 its last reads of R_(p-1) fall in phases 802 and 803, after A(p + 1) has
+       rewritten that bank.
+     - low
+     - The update's slot table takes a slot every other cycle up to phase 466 and then one in four cycles around the
+       output bus, 41 cycles of pause, and ends its reads of R_(p-1) in phase 545. It reads X_(p-2) a cycle early
+       where the output stage takes the second cycle of a slot, and one-word write buffers take the writes that meet
+       a fixed read. No prefetch buffer is needed.
+     - Cycle model, run: ``update pauses per period {2: 41, ...}``, ``last read phase per period {2: 545, ...}``,
+       ``write buffer words at most: {'spectrum0': 1, 'spectrum1': 1}`` and no double-booked cycle or hazard (V1).
+       With ``--output-start 474`` it reports ``data hazards 12`` and fails, the update reading R_1 in period 2
+       after A(3) rewrote it. SRAM port assertions and the assertion on the update's last read of R in all ten
+       bench runs on the revised RTL, run and passed.
+   * - V4
+     - Re-forming Z in the update would use other taps than C(m) used: after update m - 1 changed W_k by dW, a
+       re-formed Z differs from C(m)'s by dW R_m.
+     - low
+     - The fallback of re-forming Z is removed. The stored Z_m fits in words 0 to 127 of its bank, and the update
+       reads it.
+     - None needed.
