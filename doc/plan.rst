@@ -409,16 +409,16 @@ read that the SRAM timing requires.
      - phases 256 to 273 and 786 to 895
    * - first output, symbol 128 on the port
      - phase 475
-     - the update's last read of R_(p-1) in phase 545 after 41 cycles of pause
+     - the update, with its pauses, ends its reads of R_(p-1) before A(p + 1) rewrites them
    * - receive window, write of a slot to its first read
      - 0 spare cycles
-     - window index 227, written in t0 + 896m + 697 and read in t0 + 896m + 698
+     - window index 227, section *Receive window*
    * - X_p, write to C(p + 1)'s apply read
      - 0 spare cycles
-     - words 170 and 171, written in phases 76 and 78 of period p + 1
+     - words 170 and 171, section *Tap apply and update*
    * - R_(p-1), update's last read to A(p + 1)'s first write
      - 0 spare cycles
-     - read in phase 545, written from 546
+     - section *Tap apply and update*
    * - reorder buffer, write of a pair to its read
      - 8 spare cycles to the output bus, 166 to the decision feed
      - from the cycle model
@@ -432,9 +432,9 @@ read that the SRAM timing requires.
      - 204 spare cycles
      - from the cycle model
    * - write buffers
-     - 2 words, 128 flops at W = 14
-     - one word each for X_p and the reorder pairs, each 4W data bits, 7 address bits and a valid bit; the pair
-       registers of the two-bin words add about 250 flops at W = 14 (an estimate)
+     - 2 words, 138 flops at W = 14
+     - one word each for X_p (4W data bits) and the reorder pairs (64 bits), each with an 8-bit address and a valid
+       bit; the pair registers of the two-bin words add about 250 flops at W = 14 (an estimate)
    * - latency, last symbol to last output
      - 1,005 cycles
      - from t0 + 896m + 889 to S0 + 896m + 602, against the requirement of 1,100
