@@ -3,13 +3,19 @@ ECO_CONFIG := signoff/twill_fde_eco.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
+.PHONY: engine-bench checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
 # what CI runs on every landing
-ci: bench mutants fourstate place early check-floorplan
+ci: bench engine-bench mutants fourstate place early check-floorplan
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# engine unit bench at the narrowest and widest words; the standard stage order's vectors must fail it
+engine-bench:
+	bash tb/engine/run.sh 13 period 1
+	bash tb/engine/run.sh 16 random 3
+	! bash tb/engine/run.sh 14 period 2 --delays 128,64,32,16,8,4,2,1
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(JOBS) --out build/signoff/mutants
