@@ -78,7 +78,6 @@ module twill_output_stage #(
     logic         feed_next;
     logic [7:1]   feed_delay;
 
-    logic         pair_first_valid;
     logic [31:0]  pair_first;
     logic         pair_new;
     logic [7:0]   pair_new_address;
