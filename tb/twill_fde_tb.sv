@@ -1403,7 +1403,7 @@ module twill_fde_tb;
   task automatic test_reset_core();
     int blocks;
     period_config_t settings;
-    blocks = base_blocks(4);
+    blocks = base_blocks(5);
     settings = base_config();
     power_up(8, 4);
     configure(settings);
@@ -1527,7 +1527,9 @@ module twill_fde_tb;
     logic [7:0] data;
     bit forwarded;
     int blocks;
-    blocks = 3;
+
+    // block 3 is the first whose apply uses an update, so each episode runs four blocks
+    blocks = 4;
 
     // both at their minimum from power-up
     power_up(3, 3);
@@ -1639,8 +1641,8 @@ module twill_fde_tb;
       expect_register(ADDRESS_STATUS, 8'h00, "STATUS well after both resets");
     end
 
-    // full function afterwards
-    blocks = base_blocks(3);
+    // full function afterwards, up to block 3, the first with an updated tap
+    blocks = base_blocks(4);
     settings = base_config();
     both_resets(3, 3);
     idle_ring(2);
