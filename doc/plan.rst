@@ -812,7 +812,7 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
    * - ``+test=reset_core +case=multipath``
      - core reset alone in mid-traffic at three points of the schedule, one with strobes at the first three edges
        after it, and the registers, MSE and STATUS after it
-     - 1,238 in 9 blocks
+     - 1,494 in 11 blocks
    * - ``+test=reset_ring +case=qam4``
      - ring reset alone in mid-traffic, released in each byte of a frame and in the idle cycle after it, a frame in
        the first cycle after it, the minimum length at every cycle of a status transfer, and the reload each time
@@ -820,15 +820,15 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
    * - ``+test=reset_min +seed=1 +case=identity``
      - both resets at their minimum from power-up, then minimum resets alone and together at random points under
        traffic with jittered and missing strobes
-     - 896 in 7 blocks
+     - 1,152 in 9 blocks
    * - ``+test=reset_min +seed=2 +case=qam4``
      - the same with another seed and case
-     - 1,024 in 8 blocks
+     - 1,280 in 10 blocks
    * - ``+test=reset_sweep +case=identity``
      - core reset at each of 48 ``clk`` cycles after a configuration write, ring reset at each of 12 ``ring_clk``
        cycles after the core took one, and both together at 12 points after a write, with the configuration checked
        after each, then full function
-     - 384 in 3 blocks
+     - 512 in 4 blocks
 
 ``+test=reference`` checks the bench's own reference against a case's vectors without the design. It is not among the
 bench runs, since every run above that plays a case at the case's configuration makes the same comparison. Both
