@@ -84,7 +84,23 @@ on the moved database, with the except list of the ECO's configuration, passed p
 and outline (``signoff run signoff/twill_fde_eco.toml --only frozen``), and failed only on an except entry for fill
 that matched no change, which the configuration no longer has.
 
-Unchecked when this record was written: the repair step's route, antenna repair and fill, the final database and
-GDS, and sign-off's timing and logic groups on them. The extraction above is the flow's, not sign-off's. The base
-keeps its open capacitance item on ``engine_im[6]`` (306 fF), which the ECO does not touch. The except names of the
+The repair step then ran to the end from the make target (``make -C flow do-eco-repair``, at commit ``6e69674``): it
+held 2,717 clock nets and 2,715 clock cells, found no slack, slew or capacitance miss on the extracted moved
+layout, added no cell and routed nothing again, and the finishing steps wrote the final database and GDS. Sign-off's
+timing and frozen groups on that database (``signoff run signoff/twill_fde_eco.toml --only timing,frozen``) passed
+every item at the ECO's budgets except the base's own capacitance miss:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 112 s
+            note: placement: frozen.except allows 101 changes
+    FAIL  electrical   17 of 19 items passed, 178 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_engine.out_im[6]$_DFF_P_/Q 305.9 fF (at most 300)
+    PASS  slack        39 of 39 items passed, 179 s
+    PASS  clocks       16 of 16 items passed, 276 s
+    PASS  sdc          21 of 21 items passed, 277 s
+    figures: setup_slack_ns=0.16117 hold_slack_ns=0.086142
+
+Not run on this database: DRC, LVS, antenna, drop, and the logic group's equivalence, which the ECO run on the
+revised RTL covers. The extraction of the table above is the flow's, not sign-off's. The except names of the
 frozen table (``out_*``, ``output92*``, ``hold*``) are patterns wider than the 101 moved cells.
