@@ -39,7 +39,7 @@ r11    clock tree        +0.118    0.0        0.049       n/a       n/a    2.00 
 r11    detailed route    +0.07     0.0        n/a         0         0 (r)  2.01      signoff_r11.rst
 r11    sign-off          met       0.0        -0.058      0         n/a    2.01      signoff_r11.rst
 r12    sign-off          +0.161    0.0        0.084       0         0      2.01      signoff_r11.rst
-r13    clock tree        n/a       n/a        0.050       n/a       n/a    n/a       cts_r13.rst
+r13    clock tree        +0.069    n/a       0.050       n/a       n/a    n/a       cts_r13.rst
 r13    repair, timing    +0.143    0.0        0.098       0         0 (r)  n/a       signoff_r13.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
