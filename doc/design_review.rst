@@ -188,10 +188,11 @@ Second review
        the last two, and the frozen tree cannot be changed in the ECO.
      - high
      - The base tree caps the slow-corner insertion delay to the output port registers at about 2.1 ns, and they are
-       timed at their ECO sites before the freeze. The rule is in the specification's clock section. Not met yet.
-     - Clock tree of run r5, measured by ``scripts/clock_report.tcl``, failed. At the slow corner its longest
-       insertion delay is 3.90 ns and lies at the output port registers, and its skew is 0.82 ns, so neither the
-       cap nor the tree's own bounds are met. A timing run of the port registers at their ECO sites (planned).
+       timed at their ECO sites before the freeze. The rule is in the specification's clock section.
+     - ``scripts/clock_report.tcl`` on run r13: the output port registers at 1.823 to 1.858 ns at the slow corner,
+       passed. ECO run eco_r1 on run r12's tree moved them next to the southern pins with the tree frozen, and
+       sign-off's timing group passed the ``out_*`` paths at the 3.6 ns budget (setup slack +1.794 ns by the
+       flow's extraction). Run r14 repeats both on the revised RTL.
    * - S3
      - After a core reset the taps hold the previous run's values, or none after power-up, and the first update is
        held, so C(0) multiplies by taps that were never written.
