@@ -3,7 +3,7 @@ ECO_CONFIG := signoff/twill_fde_eco.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: engine-bench checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
+.PHONY: engine-bench pictures checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench engine-bench mutants fourstate place early check-floorplan
@@ -91,6 +91,14 @@ ECO_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/eco/6_final.gds
 write-views:
 	$(call write_views,base,$(CHECK_DB),flow/twill_fde.sdc,$(FINAL_GDS))
 	$(call write_views,eco,$(ECO_DB),eco/twill_fde_eco.sdc,$(ECO_GDS))
+
+# the README's layout pictures of both revisions; RUN names the run they show
+RUN ?= latest
+pictures:
+	PICTURE_DB=$(CHECK_DB) PICTURE_OUT=runs/route_$(RUN).png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_DB=$(ECO_DB) PICTURE_OUT=runs/eco_$(RUN).png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash -exit scripts/layout_picture.tcl
 
 # the drop analysis's feed points, regenerated only when the grid or the outline changes
 feed-points: floorplan
