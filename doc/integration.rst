@@ -10,7 +10,8 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r12 of the base revision, and no run of the ECO revision is recorded.
+layout are those of run r12 of the base revision and of ECO run eco_r1 on it, on the RTL before its schedule
+revision, until run r14's are in.
 
 
 Ports and pins
@@ -574,8 +575,8 @@ clock groups. Each synchronous port is timed on a single clock, as the port tabl
 
 Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r12's clock
 report (``make clock-report``) with propagated clocks, the extracted wires and the 5% late derate. ``clk`` has 8,146
-sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. The tree of run r13 replaces that of run r12, and
-the figures of run r13 replace these once it is measured.
+sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. These figures are of the RTL before its schedule
+revision, and run r14's replace them once it is measured.
 
 .. list-table::
    :header-rows: 1
@@ -841,9 +842,11 @@ are estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views of the base revision's finished block to ``build/views``. Each corner's timing model
-comes from an OpenROAD session of its own, because with several corners loaded the fast model would take the slow
-corner's clock-to-output. The corner-independent views are written in the typical session.
+``make views`` writes the views of each revision's finished block, the base revision's to ``build/views/base`` and
+the ECO revision's to ``build/views/eco``, with the same file names. Each corner's timing model and SPEF come from an
+OpenROAD session of its own, because with several corners loaded the fast model would take the slow corner's
+clock-to-output. The corner-independent views are written in the typical session, and the constraints of the ``shift``
+mode in a session of their own.
 
 .. list-table::
    :header-rows: 1
@@ -863,13 +866,16 @@ corner's clock-to-output. The corner-independent views are written in the typica
      - the timing model at 1.32 V, the cells at -40 C and the SRAMs at -55 C
    * - ``twill_fde.v``
      - the routed netlist
-   * - ``twill_fde.spef``
-     - the routed parasitics, one nominal extraction
-   * - ``twill_fde.sdc``
+   * - ``twill_fde_slow.spef``, ``twill_fde_typ.spef``, ``twill_fde_fast.spef``
+     - the routed parasitics from the platform's nominal extraction, with the capacitance scaled by 1.12, 1.0 and
+       0.88 as sign-off scales it; each timing model is written from its corner's file
+   * - ``twill_fde_func.sdc``
      - the ``func`` constraints, with ``scan_en`` and ``test_mode`` at 0 and the 10 fF loads, without driving cells
+   * - ``twill_fde_shift.sdc``
+     - the ``shift`` constraints, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns
    * - ``twill_fde_slow.timing.rpt``, ``twill_fde_typ.timing.rpt``, ``twill_fde_fast.timing.rpt``
      - the worst setup and hold path of each path group at that corner
-   * - ``slow.log``, ``typ.log``, ``fast.log``
+   * - ``slow.log``, ``typ.log``, ``fast.log``, ``shift.log``
      - each session's log
 
 The timing models carry the clock tree's latency and no source latency, and they and the constraints omit the driving
