@@ -114,7 +114,7 @@ signoff: eco
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	tail -n 40 build/signoff_base.log build/signoff_eco.log; \
-	$(if $(RECORD),for name in twill_fde twill_fde_eco; do grep -q "^$$name," runs/signoff.csv || status=1; done;) \
+	if [ -n "$(RECORD)" ]; then for name in twill_fde twill_fde_eco; do grep -q "^$$name," runs/signoff.csv || status=1; done; fi; \
 	$(MAKE) -k --no-print-directory own-checks eco-checks fourstate write-views || status=1; \
 	exit $$status
 
