@@ -28,8 +28,8 @@ gds = "$build/results/ihp-sg13g2/twill_fde/eco/6_final.gds"
 [frozen]
 start = "$build/results/ihp-sg13g2/twill_fde/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-except = ["out_*", "output92*", "hold*"]
-reason = "the port registers follow the out_* pins with the buffers and delay cells before each pin"
+except = ["out_*", "output*"]
+reason = "the port registers follow the out_* pins with the output buffer before each pin, which the flow names output followed by a number that changes from run to run"
 
 [[mode]]
 name = "func"
