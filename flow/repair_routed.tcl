@@ -180,6 +180,19 @@ proc buffer_electrical_misses {pass} {
         }
         close $stream
     }
+    # The SRAM outputs' 64 fF limit has no margin in the reports above, and sign-off read one SRAM output of run r14
+    # at 64.9 fF, so their nets are held to 90% of it here.
+    set sram_output_limit [expr {0.9 * 0.064e-12}]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach corner $::corners {
+            if {[sta::Net_capacitance $net [sta::find_scene $corner] max] > $sram_output_limit} {
+                set db_net [sta::sta_to_db_net $net]
+                dict set nets [$db_net getName] $db_net
+            }
+        }
+    }
     # the clock tree keeps the kit's own limits, as a buffer at a clock driver would add a level to its branch
     set clock_nets [lmap net [clock_tree_nets] {$net getName}]
     set count 0
