@@ -10,8 +10,7 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r12 of the base revision and of ECO run eco_r1 on it, on the RTL before its schedule
-revision, until run r14's are in.
+layout are those of run r14, which built both revisions of the current RTL.
 
 
 Ports and pins
@@ -108,8 +107,8 @@ Every signal pin is a 0.2 by 1.0 um shape on the outline.
      - 75.6 um per net
      -
 
-The pins other than the output bus lie as follows in both revisions. Positions are pin centres in the abstract of run
-r12, measured from the outline's south-west corner.
+The pins other than the output bus lie as follows in both revisions. Positions are pin centres in the abstracts of runs
+r12 and r14, which agree, measured from the outline's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -573,10 +572,11 @@ between them, each as one bundle with a four-phase request and acknowledge throu
 constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
 clock groups. Each synchronous port is timed on a single clock, as the port table gives.
 
-Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r12's clock
-report (``make clock-report``) with propagated clocks, the extracted wires and the 5% late derate. ``clk`` has 8,146
-sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. These figures are of the RTL before its schedule
-revision, and run r14's replace them once it is measured.
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r14's clock
+report (``make clock-report``) on the base revision with propagated clocks, the extracted wires and the 5% late
+derate. ``clk`` has 7,125 sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. The ECO revision keeps the
+same tree; only the leaf wires to the moved port registers change, and its insertion delays were not measured in
+run r14.
 
 .. list-table::
    :header-rows: 1
@@ -589,29 +589,29 @@ revision, and run r14's replace them once it is measured.
      - Skew
    * - ``clk``
      - slow
-     - 1.769 to 2.350 ns
-     - 2.108 ns
-     - 0.581 ns
+     - 1.793 to 2.201 ns
+     - 2.042 ns
+     - 0.408 ns
    * - ``clk``
      - fast
-     - 0.854 to 1.163 ns
-     - 0.995 ns
-     - 0.309 ns
+     - 0.836 to 1.100 ns
+     - 0.973 ns
+     - 0.264 ns
    * - ``ring_clk``
      - slow
-     - 0.833 to 0.944 ns
-     - 0.866 ns
-     - 0.111 ns
+     - 0.878 to 0.985 ns
+     - 0.932 ns
+     - 0.107 ns
    * - ``ring_clk``
      - fast
-     - 0.362 to 0.418 ns
-     - 0.383 ns
-     - 0.056 ns
+     - 0.388 to 0.441 ns
+     - 0.418 ns
+     - 0.053 ns
    * - ``out_*`` port registers
      - slow
-     - 1.859 to 1.888 ns
-     - 1.866 ns
-     - 0.030 ns
+     - 1.980 to 1.990 ns
+     - 1.988 ns
+     - 0.010 ns
 
 The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink (the
 *Twill-FDE specification*, section *Clocks*). The top balances its clock tree to the ``clk`` and ``ring_clk`` pins
@@ -713,10 +713,9 @@ These are the block's assumptions until the top gives its own. Setup is checked 
 hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C) corners.
 
-Run r12 meets the base budgets in both modes, with a worst setup slack of +0.161 ns at the slow corner and a worst
-hold slack of +0.084 ns at the fast corner. At the base revision's register sites the ECO's 4.0 ns input budget leaves
-a worst ``sym_*`` slack of 1.381 ns in run r12's port register check (``make port-registers``). The ECO's 3.6 ns output
-budget has no measured slack.
+Run r14 meets each revision's budgets in both modes, with a worst setup slack of +0.159 ns at the slow corner and a
+worst hold slack of +0.084 ns at the fast corner in each. At the base revision's register sites the ECO's 4.0 ns input
+budget leaves a worst ``sym_*`` slack of 1.365 ns in run r14's port register check (``make port-registers``).
 
 
 Power
@@ -748,7 +747,7 @@ at least this densely (the *Twill-FDE specification*, section *Power*).
      - 204
 
 The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
-to them is the top's own share. Run r12's static analysis, with ideal supplies at the feed points and the workload's
+to them is the top's own share. Run r14's static analysis, with ideal supplies at the feed points and the workload's
 activity, finds the worst drop below.
 
 .. list-table::
@@ -756,16 +755,16 @@ activity, finds the worst drop below.
    :widths: 20 40 40
 
    * - Rail
-     - Worst static drop, run r12
+     - Worst static drop, run r14
      - Unused of the block's 3%
    * - ``VDD``
-     - 1.65 mV, 0.14%
+     - 1.72 mV, 0.14%
      - 2.86%
    * - ``VSS``
-     - 2.06 mV, 0.17%
-     - 2.83%
+     - 1.84 mV, 0.15%
+     - 2.85%
 
-The block draws 152.4 mW in the same run, at the typical corner with the workload's activity. Both figures are
+The block draws 151.2 mW in the same run, at the typical corner with the workload's activity. Both figures are
 estimates (section *Models and estimates*).
 
 
@@ -773,7 +772,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r12's scan flush (``make scan-flush``) traced in
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r14's scan flush (``make scan-flush``) traced in
 the final netlist, through which it shifted a pattern in every chain.
 
 .. list-table::
@@ -785,7 +784,7 @@ the final netlist, through which it shifted a pattern in every chain.
      - Registers
    * - 0 to 6
      - ``clk``
-     - 1,161 in chains 0 and 3, 1,162 in the others
+     - 1,015 in chain 0, 1,016 in the others
    * - 7
      - ``ring_clk``
      - 128
