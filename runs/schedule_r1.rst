@@ -45,7 +45,7 @@ The figures of this record come from these commands, run in ``model``:
     python3 -m twill_model.engine
     python3 schedule_search.py --best 12 --place-under 1027     # about 9 minutes on 4 processes
     python3 -m twill_model.schedule
-    python3 schedule_search.py --study --grid                   # and python3 study.py --grid for the current timing
+    python3 schedule_search.py --study --grid                   # python3 study.py --grid gave the frozen timing then
 
 Memory plan
 -----------
@@ -179,8 +179,8 @@ Update delay
 ------------
 
 ``python3 schedule_search.py --study --grid`` runs the convergence study with the update of block m first used by C(m
-+ 2), the hold after the first block and after an initialisation included. At the defaults step_ff = 3 and step_fb = 8
-every test channel settles within 0.25 dB of the current timing, with no symbol error in the settled blocks, 1024-QAM
++ 2), as the model's datapath, and so ``study.py``, now do by default, the hold after the first block and after an initialisation included. At the defaults step_ff = 3 and step_fb = 8
+every test channel settles within 0.25 dB of the frozen design's timing, with no symbol error in the settled blocks, 1024-QAM
 at W = 14 included, and acquires up to five blocks later. The defaults stay. The cases that get worse by more than
 that are these. With step_ff = 2 the echo channel no longer acquires in 100 blocks (-5.2 dB and 1,786 errors in the
 settled blocks at step_fb = 8, against -24.8 dB and none) and the multipath channel acquires only by block 65 (was
