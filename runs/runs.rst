@@ -52,3 +52,7 @@ A DRC figure marked (r) counts the detailed router's violations, not sign-off's 
 
 Run r0 placed the committed top with stand-ins for the units that had not landed, to bring up the macro rows, pins,
 grid and scan stitching; its figures say nothing about the design.
+
+Schedule r1 is a run of the cycle model, not of the flow: it searched all 40,320 engine stage orders, placed the
+memory plan of the revised schedule and accepted it at 1,005 cycles with spread 0 (record ``schedule_r1.rst``). Runs
+r14 and later build the RTL of that schedule.
