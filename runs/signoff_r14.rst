@@ -60,3 +60,18 @@ port registers (worst ``sym_*`` slack 1.365 ns at the ECO's 4.0 ns budget), util
 four checks passed (count, clock tree, registers and SRAMs in place, pins) and each failed on its bad snapshot. The
 four-state simulation passed. Not run: ``signoff run --release`` of either revision, and the clock report on the
 ECO's database.
+
+Release bars
+------------
+
+``signoff run --release`` ran on the same build for both revisions, with the configurations and open items of the
+commit after ``2408e60`` copied into the checkout (the ECO's corrected except list and the rows above). Nothing may be
+open under the release bars, so both verdicts are failures:
+
+::
+
+    SIGNOFF FAIL twill_fde (not signed off): 27 passed; failed: rtl, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL twill_fde_eco (not signed off): 28 passed; failed: rtl, electrical; not applicable: lock, rebuilt, levels, faults
+
+The ECO's frozen group passes there, and the record check compares both revisions' figures with ``runs/signoff.csv``
+and passes. Release 1.0 is not cut: the two open items stand in both revisions.
