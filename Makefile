@@ -120,8 +120,13 @@ signoff: eco
 
 # the release bars of both revisions, on the build that make signoff left
 release:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --release
-	signoff run $(ECO_CONFIG) -j $(JOBS) --release
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/release/twill_fde > build/release_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/release/twill_fde_eco > build/release_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/release_base.log build/release_eco.log; \
+	exit $$status
 
 clean:
 	rm -rf build/*

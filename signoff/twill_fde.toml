@@ -1,4 +1,4 @@
-include = ["signoff/twill_fde.limits.toml", "signoff/twill_fde.feed.toml"]
+include = ["signoff/twill_fde.limits.toml", "signoff/twill_fde.feed.toml", "signoff/twill_fde.retimed.toml"]
 design = "design.json"
 patience = 4
 

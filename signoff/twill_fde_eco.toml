@@ -1,7 +1,7 @@
 # The ECO revision's sign-off. The specification's locked limits file binds out_* to 2.9 ns and sym_* to 3.3 ns
 # before any entry here, and an included entry cannot be overridden, so this file states every limit itself: those
 # of the locked file, with the ECO's budgets for the symbol and output ports in their place.
-include = ["signoff/twill_fde.feed.toml"]
+include = ["signoff/twill_fde.feed.toml", "signoff/twill_fde.retimed.toml"]
 design = "design.json"
 patience = 4
 kind = "block"
