@@ -11,17 +11,16 @@ for line in open(points):
 if not names:
     sys.exit(f"{points}: no RTL register without a partner")
 
-# a bracket would open a character class in the check's name patterns, so each one is matched by '?'
-patterns = sorted({re.sub(r"[\[\]]", "?", name) for name in names})
+registers = sorted(set(names))
 
 with open(output, "w") as file:
     file.write(f"# Written by scripts/retimed_registers.py from the rtl check's list of unproved points.\n")
     file.write("[[retimed]]\n")
     file.write("registers = [\n")
-    for pattern in patterns:
-        file.write(f'    "{pattern}",\n')
+    for register in registers:
+        file.write(f'    "{register}",\n')
     file.write("]\n")
     file.write('reason = "synthesis merges each of these registers with another of the same next state and reset, '
                'such as a sign bit with its copy or a valid flag with a stage of another pipeline, and the survivor '
                'keeps the other name"\n')
-print(f"{output}: {len(patterns)} registers")
+print(f"{output}: {len(registers)} registers")
