@@ -50,3 +50,36 @@ the apply unit's parameters.
 The check was not run on a routed database. The floorplan database is no substitute: its scan flops keep open scan
 inputs until stitching, and both ``equiv`` and ``rtl`` report nearly every register there. The rtl check still fails
 on the pending row that r6 left for this item until that row is removed.
+
+Merged registers of the revised RTL
+-----------------------------------
+
+Run r14, the first to build the RTL of the revised schedule, failed the rtl check again: 713 of 7,602 registers'
+next states and 120 SRAM inputs differed, and 236 RTL registers had no partner in the netlist. The check's note traced
+every difference through those 236 registers. They are not renamed but merged: synthesis keeps one flop where the
+RTL has several with the same next state and reset, and the survivor bears the other register's name. The revised
+RTL has many such pairs. The sequencer's ``b_enable`` and ``c_enable`` both load bit 1 of the next period count and
+survive as ``period_count[1]``, the update's ``slot_3`` loads ``slot_2`` as the top bit of the first bin index does,
+the spectrum banks' and the reorder buffer's write words carry each sign bit twice, and the tap banks' address and
+enable registers repeat one another.
+
+The check compares a merged register only when it is named, so ``signoff/twill_fde.retimed.toml`` lists the 236 as
+``[[retimed]]``. ``scripts/retimed_registers.py`` writes it from the check's ``points.txt``, and both sign-off
+configurations include it. What those registers feed is then proved where the proof reaches and rests on the
+check's random runs elsewhere. A first version matched the names by patterns with ``?`` for the brackets, which the
+check refused (``'decision_im?12?' matches no register of the RTL``). On run r14's database, with the exact names::
+
+    PASS  rtl          7 of 7 items passed, 292 s
+          note: not a full proof: 6 of 25195 compare points rest on 20000 random cycles (u_eq_spectrum.u_macro/A_ADDR[7],
+          u_dec_spectrum.u_macro/A_ADDR[7], u_engine.g_stage[2].g_twiddle.u_twiddle.cosine_digits[14] and 3 more)
+
+=====================================  ==============  ==============
+figure, run r14's database             without list    with list
+=====================================  ==============  ==============
+registers differing                    713 of 7,602    0
+SRAM inputs differing                  120 of 2,412    0
+compare points on random cycles only   n/a             6 of 25,195
+=====================================  ==============  ==============
+
+The list is tied to synthesis: a change of the RTL or of the synthesis script that merges other registers needs the
+list written again from a failing run's ``points.txt``, and a name that no longer exists stops the check.
