@@ -193,7 +193,9 @@ Second review
        passed. ECO run eco_r1 on run r12's tree moved them next to the southern pins with the tree frozen, and
        sign-off's timing group passed the ``out_*`` paths at the 3.6 ns budget (setup slack +1.794 ns by the
        flow's extraction). Run r14 on the revised RTL: the port registers at 1.980 to 1.990 ns, and the ECO
-       revision's sign-off passes the ``out_*`` budget of 3.6 ns with its registers at their ECO sites.
+       revision's sign-off passes the ``out_*`` budget of 3.6 ns with its registers at their ECO sites. Run r15:
+       the port registers at 1.945 to 1.955 ns, and the ECO revision's worst ``out_*`` setup slack +2.022 ns at
+       3.6 ns.
    * - S3
      - After a core reset the taps hold the previous run's values, or none after power-up, and the first update is
        held, so C(0) multiplies by taps that were never written.

@@ -10,7 +10,7 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r14, which built both revisions of the current RTL.
+layout are those of run r15, which built both revisions of the current RTL.
 
 
 Ports and pins
@@ -572,11 +572,11 @@ between them, each as one bundle with a four-phase request and acknowledge throu
 constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
 clock groups. Each synchronous port is timed on a single clock, as the port table gives.
 
-Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r14's clock
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r15's clock
 report (``make clock-report``) on the base revision with propagated clocks, the extracted wires and the 5% late
 derate. ``clk`` has 7,125 sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. The ECO revision keeps the
 same tree; only the leaf wires to the moved port registers change, and its insertion delays were not measured in
-run r14.
+run r15.
 
 .. list-table::
    :header-rows: 1
@@ -589,28 +589,28 @@ run r14.
      - Skew
    * - ``clk``
      - slow
-     - 1.793 to 2.201 ns
-     - 2.042 ns
-     - 0.408 ns
+     - 1.822 to 2.315 ns
+     - 2.112 ns
+     - 0.493 ns
    * - ``clk``
      - fast
-     - 0.836 to 1.100 ns
-     - 0.973 ns
-     - 0.264 ns
+     - 0.866 to 1.149 ns
+     - 1.010 ns
+     - 0.283 ns
    * - ``ring_clk``
      - slow
-     - 0.878 to 0.985 ns
-     - 0.932 ns
-     - 0.107 ns
+     - 0.911 to 0.992 ns
+     - 0.935 ns
+     - 0.081 ns
    * - ``ring_clk``
      - fast
-     - 0.388 to 0.441 ns
-     - 0.418 ns
-     - 0.053 ns
+     - 0.409 to 0.447 ns
+     - 0.425 ns
+     - 0.038 ns
    * - ``out_*`` port registers
      - slow
-     - 1.980 to 1.990 ns
-     - 1.988 ns
+     - 1.945 to 1.955 ns
+     - 1.952 ns
      - 0.010 ns
 
 The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink (the
@@ -713,9 +713,10 @@ These are the block's assumptions until the top gives its own. Setup is checked 
 hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C) corners.
 
-Run r14 meets each revision's budgets in both modes, with a worst setup slack of +0.159 ns at the slow corner and a
-worst hold slack of +0.084 ns at the fast corner in each. At the base revision's register sites the ECO's 4.0 ns input
-budget leaves a worst ``sym_*`` slack of 1.365 ns in run r14's port register check (``make port-registers``).
+Run r15 meets each revision's budgets in both modes, with a worst setup slack of +0.155 ns at the slow corner in
+each and a worst hold slack at the fast corner of +0.074 ns in the base revision and +0.080 ns in the ECO revision.
+At the base revision's register sites the ECO's 4.0 ns input budget leaves a worst ``sym_*`` slack of 1.409 ns in run
+r15's port register check (``make port-registers``).
 
 
 Power
@@ -747,7 +748,7 @@ at least this densely (the *Twill-FDE specification*, section *Power*).
      - 204
 
 The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
-to them is the top's own share. Run r14's static analysis, with ideal supplies at the feed points and the workload's
+to them is the top's own share. Run r15's static analysis, with ideal supplies at the feed points and the workload's
 activity, finds the worst drop below.
 
 .. list-table::
@@ -755,16 +756,16 @@ activity, finds the worst drop below.
    :widths: 20 40 40
 
    * - Rail
-     - Worst static drop, run r14
+     - Worst static drop, run r15
      - Unused of the block's 3%
    * - ``VDD``
-     - 1.72 mV, 0.14%
-     - 2.86%
+     - 1.88 mV, 0.16%
+     - 2.84%
    * - ``VSS``
-     - 1.84 mV, 0.15%
-     - 2.85%
+     - 2.15 mV, 0.18%
+     - 2.82%
 
-The block draws 151.2 mW in the same run, at the typical corner with the workload's activity. Both figures are
+The block draws 150.6 mW in the same run, at the typical corner with the workload's activity. Both figures are
 estimates (section *Models and estimates*).
 
 
@@ -772,7 +773,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r14's scan flush (``make scan-flush``) traced in
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r15's scan flush (``make scan-flush``) traced in
 the final netlist, through which it shifted a pattern in every chain.
 
 .. list-table::

@@ -880,9 +880,9 @@ random gaps and cut passes. It passes at widths 13 to 16 in each schedule, with 
 the vectors of the stage order 128, 64, ..., 1 must make it fail.
 
 The layout checks run on the repair stage's database, ``build/flow/repair.odb``, as part of ``make signoff``, and
-``scripts/check_floorplan.py`` also runs on the placed database in CI. Results are those of run r14 (*Twill-FDE runs*,
-run r14). The ECO revision has four checks of its own, in *Twill-FDE runs*, run record eco_r1, which all pass in run
-r14 with 79 of 73,086 instances disturbed.
+``scripts/check_floorplan.py`` also runs on the placed database in CI. Results are those of run r15 (*Twill-FDE runs*,
+run r15). The ECO revision has four checks of its own, in *Twill-FDE runs*, run record eco_r1, which all pass in run
+r15 with 107 of 72,997 instances disturbed.
 
 .. list-table::
    :header-rows: 1
@@ -899,7 +899,7 @@ r14 with 79 of 73,086 instances disturbed.
      - insertion delay and skew of each clock at the slow and fast corners, and the insertion delay to the output
        port registers, against the section *Clocks*; antenna diodes on clock nets are counted, any other cell that
        is neither a sink nor a tree cell fails
-     - pass: 0.408 ns skew at the slow corner and 0.264 ns at the fast, port registers at 1.980 to 1.990 ns
+     - pass: 0.493 ns skew at the slow corner and 0.283 ns at the fast, port registers at 1.945 to 1.955 ns
    * - ``scripts/scan_flush.py``
      - a pattern shifted through every chain of the final netlist, which must return it at ``scan_out`` after the
        chain's traced length, and the same run with a chain cut, which must fail
@@ -907,7 +907,7 @@ r14 with 79 of 73,086 instances disturbed.
    * - ``scripts/port_registers.tcl``
      - the output stage's last registers near the east edge, the port registers on leaves of their own, the
        ``sym_*`` capture registers, and the ECO's 4.0 ns input budget at the present register sites
-     - pass, worst input slack 1.365 ns
+     - pass, worst input slack 1.409 ns
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 

@@ -43,9 +43,11 @@ r13    clock tree        +0.069    n/a       0.050       n/a       n/a    n/a   
 r13    repair, timing    +0.143    0.0        0.098       0         0 (r)  n/a       signoff_r13.rst
 r14    sign-off, base    +0.159    0.0        0.084       0         0      n/a       signoff_r14.rst
 r14    sign-off, ECO     +0.159    0.0        0.084       0         0      n/a       signoff_r14.rst
+r15    sign-off, base    +0.155    0.0        0.074       0         0      n/a       signoff_r15.rst
+r15    sign-off, ECO     +0.155    0.0        0.080       0         0      n/a       signoff_r15.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r14, for both revisions. It is written by ``make signoff
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r15, for both revisions: the base revision's from the run itself and the ECO's from its rerun on the same build. It is written by ``make signoff
 RECORD=1``, which passes ``--record`` to ``signoff run``, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
