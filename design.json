@@ -73,6 +73,7 @@
       "+test=strobes +case=missing",
       "+test=qam1024 +case=identity",
       "+test=config +case=multipath",
+      "+test=crossing +case=multipath",
       "+test=reset_core +case=multipath",
       "+test=reset_ring +case=qam4",
       "+test=reset_min +seed=1 +case=identity",

@@ -776,7 +776,7 @@ snapshot with its own reference, which must agree with the case's vectors wherev
 configuration. The RTL's assertions are on from the first reset in every run, and a failing assertion stops the run.
 
 The sign-off bench step (``signoff run signoff/twill_fde.toml --only lock,design,bench``) builds the bench with
-Verilator and runs the ten runs below, named by their arguments. All ten pass on the current RTL.
+Verilator and runs the eleven runs below, named by their arguments. All eleven pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +809,15 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
        short write and merged with a second request; the reference checks that the two blocks after every
        initialisation use the initial taps, and that without the hold 128 outputs of block 11 would differ
      - 1,664 in 13 blocks
+   * - ``+test=crossing +case=multipath``
+     - STATUS read two crossing delays after the first write following both resets, then a new order for each of 15
+       periods, written so that its data byte is sampled between 524 and 592 ns before the period starts, at a new
+       alignment to the handshake each time
+     - 2,048 in 16 blocks
    * - ``+test=reset_core +case=multipath``
      - core reset alone in mid-traffic at three points of the schedule, one with strobes at the first three edges
-       after it, and the registers, MSE and STATUS after it
+       after it and one in the middle of a block's outputs, the registers, MSE and STATUS after it, and every MSE
+       snapshot after the first and the last of them
      - 1,494 in 11 blocks
    * - ``+test=reset_ring +case=qam4``
      - ring reset alone in mid-traffic, released in each byte of a frame and in the idle cycle after it, a frame in
@@ -819,7 +825,7 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
      - 1,792 in 14 blocks
    * - ``+test=reset_min +seed=1 +case=identity``
      - both resets at their minimum from power-up, then minimum resets alone and together at random points under
-       traffic with jittered and missing strobes
+       traffic with jittered and missing strobes, with the MSE snapshots after the core reset alone and after both
      - 1,152 in 9 blocks
    * - ``+test=reset_min +seed=2 +case=qam4``
      - the same with another seed and case
@@ -833,7 +839,9 @@ Verilator and runs the ten runs below, named by their arguments. All ten pass on
 ``+test=reference`` checks the bench's own reference against a case's vectors without the design. It is not among the
 bench runs, since every run above that plays a case at the case's configuration makes the same comparison. Both
 ``+test=reset_min`` runs also pass with flops and memories starting at all ones and at random values
-(``+verilator+rand+reset+1`` and ``+2``), which the bench step does not set.
+(``+verilator+rand+reset+1`` and ``+2``), which the bench step does not set. The crossing run fails, as it must,
+with ``+crossing_ns=100``, which moves its STATUS read and its writes to a fifth of the crossing delay. It also passes
+with ``+crossing_ns=300`` and fails with ``+crossing_ns=200``.
 
 The workload run prints these figures, which the limits bound:
 

@@ -56,3 +56,7 @@ grid and scan stitching; its figures say nothing about the design.
 Schedule r1 is a run of the cycle model, not of the flow: it searched all 40,320 engine stage orders, placed the
 memory plan of the revised schedule and accepted it at 1,005 cycles with spread 0 (record ``schedule_r1.rst``). Runs
 r14 and later build the RTL of that schedule.
+
+Bench r1 is a run of the bench and of sign-off's mutant check, not of the flow: it added the crossing run and the MSE
+checks after core resets, and found that none of the five surviving mutants changes a port value that the
+specifications define (record ``bench_r1.rst``).

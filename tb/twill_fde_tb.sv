@@ -112,6 +112,19 @@ module twill_fde_tb;
   always @(posedge clk) core_cycle <= core_cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // time of the last rising clk edge and the cycle it begins
+  realtime clk_edge_time = 0.0;
+  longint clk_edge_cycle = 0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    clk_edge_cycle = core_cycle + 1;
+  end
+
+  function automatic realtime cycle_time(input longint cycle);
+    return clk_edge_time + real'(cycle - clk_edge_cycle) * clk_period;
+  endfunction
+
   bit failed = 1'b0;
   int failures_shown = 0;
   int failures_allowed = 1;
@@ -924,6 +937,16 @@ module twill_fde_tb;
     if (value != expected_mse[block]) fail($sformatf("MSE of block %0d reads %h, expected %h", block, value, expected_mse[block]));
   endtask
 
+  // every snapshot of the episode, each read late in its own period
+  task automatic expect_episode_mse(input int blocks);
+    for (int b = 0; b < blocks; b++) begin
+      if (core_cycle > period_start(b) + 860) fail($sformatf("the MSE of block %0d is read too late", b));
+      wait_core(period_start(b) + 860);
+      expect_mse(b);
+    end
+    wait_blocks_out(blocks);
+  endtask
+
   // the snapshot of the last block out, read late in the period
   task automatic expect_latest_mse();
     longint block;
@@ -1399,6 +1422,71 @@ module twill_fde_tb;
     finish_pass();
   endtask
 
+  // Writes sampled just over the crossing delay before a period start, each at another alignment to the
+  // handshake, since the two clocks drift against each other. The core's change must also be back in STATUS one
+  // crossing delay later.
+  task automatic test_crossing();
+    real crossing_ns = 500.0;
+    int blocks;
+    int frame;
+    int status_frame;
+    int order;
+    logic [7:0] data;
+    bit forwarded;
+    realtime lead;
+    realtime latest;
+    realtime sampled;
+    realtime margin;
+    realtime shortest;
+    realtime longest;
+    period_config_t settings;
+    // +crossing_ns=100 moves the STATUS read and the writes to a fifth of the crossing delay, and the run must fail
+    void'($value$plusargs("crossing_ns=%f", crossing_ns));
+    blocks = 16;
+    settings = base_config();
+    power_up(8, 4);
+
+    // STATUS bit 2 after a write that reaches the core and returns, two crossing delays after its data byte
+    idle_ring(60);
+    expect_register(ADDRESS_STATUS, 8'h00, "STATUS before the first write");
+    ring_send(8'd0, {1'b1, ADDRESS_CURSOR}, 8'(settings.cursor), FRAME_MUST_FORWARD, frame);
+    wait_ring(frame_start[frame] + longint'($ceil(2.0 * crossing_ns / RING_PERIOD)));
+    ring_send(8'd0, {1'b0, ADDRESS_STATUS}, 8'($urandom), FRAME_MUST_FORWARD, status_frame);
+    ring_result(status_frame, data, forwarded);
+    if (data !== 8'h0c) fail($sformatf("STATUS reads %h two crossing delays after a write, expected 0c", data));
+    configure(settings);
+
+    // a new order for each period from 1 on
+    plan_base(blocks);
+    schedule_constant(blocks, settings);
+    for (int p = 1; p < blocks; p++) begin
+      order = (2 * p) % 5 + 1;
+      for (int q = p; q <= blocks; q++) schedule[q + 1].order = order;
+    end
+    start_episode(next_t0(), blocks, case_loaded);
+    shortest = 1.0e9;
+    longest = 0.0;
+    for (int p = 1; p < blocks; p++) begin
+      // Two clk cycles are added for the load of the active configuration at phase 0, and an offset of up to one
+      // ring period moves each write against the handshake. A frame driven from the next falling ring edge has its
+      // data byte sampled 3.5 ring periods later.
+      lead = crossing_ns + 2.0 * clk_period + real'((17 * p) % 40);
+      wait_core(period_start(p) - 130);
+      @(negedge ring_clk);
+      latest = cycle_time(period_start(p)) - lead;
+      while ($realtime + 4.5 * RING_PERIOD <= latest) @(negedge ring_clk);
+      sampled = $realtime + 3.5 * RING_PERIOD;
+      if (sampled > latest) fail("the write comes later than the crossing delay before its period");
+      margin = cycle_time(period_start(p)) - sampled;
+      if (margin < shortest) shortest = margin;
+      if (margin > longest) longest = margin;
+      register_write(ADDRESS_ORDER, 8'(schedule[p + 1].order));
+    end
+    $display("order writes sampled %0.1f to %0.1f ns before their period", shortest, longest);
+    wait_blocks_out(blocks);
+    finish_pass();
+  endtask
+
   // core reset alone in mid-traffic, with a strobe in the first cycle after it
   task automatic test_reset_core();
     int blocks;
@@ -1419,7 +1507,9 @@ module twill_fde_tb;
     expect_register(ADDRESS_ID, ID_VALUE, "ID during a core reset");
     expect_config_registers(settings, "configuration during a core reset");
     core_reset_release();
-    wait_blocks_out(blocks);
+
+    // the reset cut block 1's error sum, and every snapshot after it is exact
+    expect_episode_mse(blocks);
 
     // during the last block's update, at a short length, with strobes at the first three edges after the release;
     // the status reads 0 after it, with no collision from the ignored strobes
@@ -1437,7 +1527,7 @@ module twill_fde_tb;
     wait_core(period_start(-1) + 500);
     arm_restart(blocks, case_loaded);
     core_reset(3);
-    wait_blocks_out(blocks);
+    expect_episode_mse(blocks);
     finish_pass();
   endtask
 
@@ -1570,6 +1660,8 @@ module twill_fde_tb;
     // a frozen configuration from period 1, which both resets must clear on each side
     wait_core(period_start(0) + 450);
     write_config(last_settings);
+    wait_core(period_start(0) + 860);
+    expect_mse(0);
     wait_core(period_start(1) + random_below(PERIOD));
 
     // both together: the core runs on its reset values, and the ring's first frame is dropped
@@ -1585,7 +1677,7 @@ module twill_fde_tb;
     idle_ring(60);
     expect_register(ADDRESS_STATUS, 8'h00, "STATUS well after both resets");
     expect_config_registers(reset_config(), "no reload after both resets");
-    wait_blocks_out(blocks);
+    expect_episode_mse(blocks);
     finish_pass();
   endtask
 
@@ -1682,6 +1774,7 @@ module twill_fde_tb;
       "strobes": test_strobes();
       "qam1024": test_qam1024();
       "config": test_config();
+      "crossing": test_crossing();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
