@@ -59,7 +59,9 @@ set group [odb::dbGroup_create $region output_stage]
 set column_pitch 9.6
 set row_pitch 7.56
 set index 0
-foreach inst [lsort -unique $sources] {
+# Order them by name: the odb handles name memory addresses, whose order changes from run to run.
+foreach name [lsort -unique [lmap inst $sources {$inst getName}]] {
+  set inst [$block findInst $name]
   $group addInst $inst
   set x [expr {$x0 + ($index % 8) * $column_pitch}]
   set y [expr {$y0 + ($index / 8) * $row_pitch}]

@@ -379,7 +379,12 @@ proc finish_clock_tree {} {
     puts [format "port registers: latest sink %.3f ns, branch window %.3f to %.3f ns, goal %.3f ns" $latest \
       $port_floor $port_arrival $goal]
     set taps {}
-    foreach buffer [lsort -unique [concat {*}[lmap sink [lindex [clock_tree $clock_port] 0] {lindex $sink 1}]]] {
+    # Sort the tree's buffers by name: the odb handles name memory addresses, whose order changes from run to run.
+    set buffer_names [lmap buffer [concat {*}[lmap sink [lindex [clock_tree $clock_port] 0] {lindex $sink 1}]] {
+      $buffer getName
+    }]
+    foreach name [lsort -unique $buffer_names] {
+      set buffer [$block findInst $name]
       set net [[$buffer findITerm X] getNet]
       if {[llength [net_loads $net]] < $leaf_size} {
         lappend taps [list $net [clock_arrival [$buffer getName]/X] {*}[instance_centre $buffer]]
