@@ -93,13 +93,15 @@ if {!$twill_signoff} {
 
 # asynchronous resets
 set reset_bound 7.27
+set reset_pins [all_registers -async_pins]
 # rst_n is asserted asynchronously: bound the pin to the synchronizer (and, with test_mode, to every register it
-# clears directly), and leave out hold, which no clock edge defines
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# clears directly), and leave out hold, which no clock edge defines. The exceptions end at register reset pins, so
+# that the antenna diodes which routing hangs on the reset nets stay outside them.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n] -to $reset_pins
+set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 # ring_rst_n likewise on the ring side
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports ring_rst_n] -to $reset_pins
+set_false_path -hold -from [get_ports ring_rst_n] -to $reset_pins
 
 # clock crossings
 set crossing_bound 7.27
