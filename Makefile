@@ -3,7 +3,9 @@ ECO_CONFIG := signoff/twill_fde_eco.toml
 JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
-.PHONY: engine-bench pictures checks scan-flush scan-flush-break clock-report port-registers utilization ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
+.PHONY: engine-bench pictures checks scan-flush scan-flush-break clock-report port-registers utilization \
+	checks-eco own-checks-eco scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break \
+	port-registers-eco port-registers-eco-break utilization-eco utilization-eco-break ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
 # what CI runs on every landing
 ci: bench engine-bench mutants fourstate place early check-floorplan
@@ -63,6 +65,71 @@ port-registers:
 utilization:
 	python3 scripts/check_floorplan.py $(CHECK_DB)
 
+# The same checks on the ECO's database, with its pin third, its budgets and its constraints. Their work and logs go
+# to folders of their own, so that they and the base's leave each other's results alone.
+ECO_DB ?= build/flow/eco.odb
+PLACE_DB ?= build/flow/place.odb
+ECO_CHECK_DIR := build/checks/eco
+BREAK_DIR := build/checks/eco_break
+
+checks-eco: eco
+	$(MAKE) -k --no-print-directory own-checks-eco
+
+own-checks-eco: scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break port-registers-eco \
+	port-registers-eco-break utilization-eco utilization-eco-break
+
+scan-flush-eco:
+	python3 scripts/scan_flush.py --odb $(ECO_DB) --jobs 4 --work build/scan_flush_eco
+
+# the flush must fail on the cut chain and on no other
+scan-flush-eco-break:
+	mkdir -p build/scan_flush_eco_break
+	! python3 scripts/scan_flush.py --odb $(ECO_DB) --jobs 4 --break 3 --work build/scan_flush_eco_break \
+	  > build/scan_flush_eco_break/flush.log 2>&1
+	cat build/scan_flush_eco_break/flush.log
+	grep -Eq "^ +3 .* FAIL$$" build/scan_flush_eco_break/flush.log
+	grep -q "^SCAN FLUSH FAIL 1 failure" build/scan_flush_eco_break/flush.log
+
+clock-report-eco:
+	CHECK_DB=$(ECO_DB) CHECK_REVISION=eco openroad -no_splash -exit scripts/clock_report.tcl
+
+# the clock report must fail on a database without a clock tree
+clock-report-eco-break:
+	mkdir -p $(BREAK_DIR)
+	! CHECK_DB=$(PLACE_DB) CHECK_REVISION=eco CHECK_DIR=$(BREAK_DIR) \
+	  openroad -no_splash -exit scripts/clock_report.tcl > $(BREAK_DIR)/clock_report.log 2>&1
+	grep -c "clock checks need a database with a clock tree" $(BREAK_DIR)/clock_report.log
+
+port-registers-eco:
+	mkdir -p $(ECO_CHECK_DIR)
+	CHECK_DB=$(ECO_DB) CHECK_REVISION=eco openroad -no_splash -exit scripts/port_registers.tcl \
+	  > $(ECO_CHECK_DIR)/port_registers.log 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/port_registers.log; exit $$status
+
+# The ECO's port register check must fail on the base's database, whose out_* registers lie in the middle third, and
+# on the ECO's database held to an out_* budget it misses.
+port-registers-eco-break:
+	mkdir -p $(BREAK_DIR)
+	! CHECK_DB=$(CHECK_DB) CHECK_REVISION=eco CHECK_DIR=$(BREAK_DIR) \
+	  openroad -no_splash -exit scripts/port_registers.tcl > $(BREAK_DIR)/port_registers.log 2>&1
+	grep "FAIL" $(BREAK_DIR)/port_registers.log | tail -n 3
+	grep -q "FAIL port register .* outside the southern third" $(BREAK_DIR)/port_registers.log
+	! CHECK_DB=$(ECO_DB) CHECK_REVISION=eco CHECK_DIR=$(BREAK_DIR) CHECK_OUTPUT_BUDGET=6.0 \
+	  openroad -no_splash -exit scripts/port_registers.tcl > $(BREAK_DIR)/port_registers_budget.log 2>&1
+	grep -E "^  worst slack|FAIL" $(BREAK_DIR)/port_registers_budget.log
+	grep -q "FAIL out_\* misses the 6.0 ns budget" $(BREAK_DIR)/port_registers_budget.log
+
+utilization-eco:
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_floorplan.py --revision eco $(ECO_DB) > $(ECO_CHECK_DIR)/floorplan.log 2>&1; \
+	status=$$?; cat $(ECO_CHECK_DIR)/floorplan.log; exit $$status
+
+# the ECO's pin sides must fail on the base's database, whose out_* pins lie in the middle third
+utilization-eco-break:
+	mkdir -p $(BREAK_DIR)
+	! python3 scripts/check_floorplan.py --revision eco $(CHECK_DB) > $(BREAK_DIR)/floorplan.log 2>&1
+	grep "^FAIL" $(BREAK_DIR)/floorplan.log
+	grep -q "^FAIL pin sides: .*out_" $(BREAK_DIR)/floorplan.log
+
 # the ECO's own checks: disturbed instances, clock tree, registers and SRAMs in place, and the moved pins, each also
 # on a bad snapshot on which it must fail
 eco-checks: eco
@@ -86,7 +153,6 @@ endef
 views: eco
 	$(MAKE) --no-print-directory write-views
 
-ECO_DB ?= build/flow/eco.odb
 ECO_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/eco/6_final.gds
 write-views:
 	$(call write_views,base,$(CHECK_DB),flow/twill_fde.sdc,$(FINAL_GDS))
@@ -104,7 +170,7 @@ pictures:
 feed-points: floorplan
 	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
 
-# both revisions' sign-off runs side by side, then every own check; the target fails at the end if any did.
+# both revisions' sign-off runs side by side, then every own check of both; the target fails at the end if any did.
 # RECORD=1 writes the runs' figures to runs/signoff.csv, one set of rows for each revision.
 SIGNOFF_JOBS = $(shell echo $$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )))
 signoff: eco
@@ -115,7 +181,7 @@ signoff: eco
 	wait $$eco || status=1; \
 	tail -n 40 build/signoff_base.log build/signoff_eco.log; \
 	if [ -n "$(RECORD)" ]; then for name in twill_fde twill_fde_eco; do grep -q "^$$name," runs/signoff.csv || status=1; done; fi; \
-	$(MAKE) -k --no-print-directory own-checks eco-checks fourstate write-views || status=1; \
+	$(MAKE) -k --no-print-directory own-checks own-checks-eco eco-checks fourstate write-views || status=1; \
 	exit $$status
 
 # the release bars of both revisions, on the build that make signoff left

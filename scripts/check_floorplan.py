@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import subprocess
@@ -10,8 +11,15 @@ except ImportError:
 
 # Plain python3 has no odb module: run again inside openroad, which has it.
 if odb is None:
-    arguments = sys.argv[1:] or ["build/flow/place.odb"]
-    environment = dict(os.environ, CHECK_FLOORPLAN_DB=os.path.abspath(arguments[0]))
+    parser = argparse.ArgumentParser(description="Floorplan, utilization, pin sides and scan chains of a database.")
+    parser.add_argument("database", nargs="?", default="build/flow/place.odb")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="the revision whose pin sides apply: the ECO's out_* pins lie in the southern third")
+    arguments = parser.parse_args()
+    if not os.path.exists(arguments.database):
+        sys.exit(f"FAIL no database {arguments.database}")
+    environment = dict(os.environ, CHECK_FLOORPLAN_DB=os.path.abspath(arguments.database),
+                       CHECK_FLOORPLAN_REVISION=arguments.revision)
     result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)],
                             env=environment)
     sys.exit(result.returncode)
@@ -34,6 +42,8 @@ CHANNEL_MIN = 40.0
 HALO_X = 4.8
 HALO_Y = 3.78
 SCAN_MASTERS = re.compile(r"sg13g2_sdf")
+# the third of the east edge, counted from the south, that carries the out_* pins
+OUTPUT_THIRD = {"base": 1, "eco": 0}
 
 failures = []
 
@@ -44,6 +54,9 @@ def check(name, passed, detail):
         failures.append(name)
 
 
+revision = os.environ.get("CHECK_FLOORPLAN_REVISION", "base")
+print(f"database {os.environ['CHECK_FLOORPLAN_DB']}, {revision} revision")
+output_third = OUTPUT_THIRD[revision]
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["CHECK_FLOORPLAN_DB"])
 block = database.getChip().getBlock()
@@ -160,13 +173,15 @@ def pin_place(bterm):
 height = die[3] - die[1]
 rules = [
     (re.compile(r"sym_"), "west", lambda x, y: die[1] + height / 3 <= y <= die[1] + 2 * height / 3),
-    (re.compile(r"out_"), "east", lambda x, y: die[1] + height / 3 <= y <= die[1] + 2 * height / 3),
+    (re.compile(r"out_"), "east",
+     lambda x, y: die[1] + output_third * height / 3 <= y <= die[1] + (output_third + 1) * height / 3),
     (re.compile(r"(clk|rst_n|ring_clk|ring_rst_n|ring_in_|ring_out_)"), "north",
      lambda x, y: north_gap is not None and north_gap[0] <= x <= north_gap[2]),
     (re.compile(r"(scan_|test_mode)"), "south", lambda x, y: True),
 ]
 misplaced = []
 count = 0
+output_heights = []
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
@@ -178,9 +193,13 @@ for bterm in block.getBTerms():
         misplaced.append(f"{name} unplaced or unplanned")
         continue
     edge, x, y, layer = place
+    if name.startswith("out_"):
+        output_heights.append(y)
     if edge != rule[1] or not rule[2](x, y) or layer not in ("Metal2", "Metal3"):
         misplaced.append(f"{name} {edge} ({x:.1f}, {y:.1f}) {layer}")
-check("pin sides", not misplaced, f"{count} signal pins, misplaced {misplaced[:6]}")
+output_span = f"{min(output_heights):.1f} to {max(output_heights):.1f} um" if output_heights else "none placed"
+check("pin sides", not misplaced, f"{count} signal pins, out_* at y {output_span} of {height:.1f} um,"
+      f" misplaced {misplaced[:6]}")
 
 
 # scan chains, traced through buffers from scan_in to scan_out

@@ -1,11 +1,29 @@
 # Clock tree report: insertion delay and skew of clk and ring_clk at the slow and fast corners, and the slow-corner
 # insertion delay to the out_* port registers. Each corner is timed in a session of its own, since OpenSTA's arrival
-# at a pin is the worst over every loaded corner. CHECK_DB names the database (default build/flow/final.odb).
+# at a pin is the worst over every loaded corner. CHECK_DB names the database (default build/flow/final.odb), and
+# CHECK_REVISION=eco reads the ECO's constraints and keeps its logs and extraction in build/checks/eco. CHECK_DIR
+# names another folder for them.
 #   openroad -no_splash -exit scripts/clock_report.tcl
 set root [file dirname [file dirname [file normalize [info script]]]]
 set database $root/build/flow/final.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database [file normalize $::env(CHECK_DB)]
+}
+set revision base
+if {[info exists ::env(CHECK_REVISION)]} {
+  set revision $::env(CHECK_REVISION)
+}
+set revisions [dict create \
+  base [dict create constraints flow/twill_fde.sdc checks build/checks] \
+  eco [dict create constraints eco/twill_fde_eco.sdc checks build/checks/eco]]
+if {![dict exists $revisions $revision]} {
+  puts "CLOCK REPORT FAIL unknown revision $revision"
+  exit 1
+}
+set constraints $root/[dict get $revisions $revision constraints]
+set checks $root/[dict get $revisions $revision checks]
+if {[info exists ::env(CHECK_DIR)]} {
+  set checks [file normalize $::env(CHECK_DIR)]
 }
 set clk_insertion_limit 2.7
 set clk_skew_limit 0.6
@@ -17,7 +35,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts "CLOCK REPORT FAIL no database $database"
     exit 1
   }
-  puts "database $database"
+  puts "database $database, $revision revision"
   puts "late arrivals at every sink, with the constraints' 5% late derate; skew is the spread of those arrivals"
   puts [format "%-10s %-6s %6s %6s %9s %9s %9s %7s  %s" clock corner sinks leaves "min (ns)" "max (ns)" "mean (ns)" skew result]
   set failed 0
@@ -27,8 +45,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
       set failed 1
     }
     # the child's own lines start with a marker; the tools' messages go to its log
-    file mkdir $root/build/checks
-    set log [open $root/build/checks/clock_report_$corner.log w]
+    file mkdir $checks
+    set log [open $checks/clock_report_$corner.log w]
     puts $log $output
     close $log
     foreach line [split $output \n] {
@@ -129,16 +147,10 @@ foreach clock {clk ring_clk} {
 }
 set ::clock_tree_built $tree_built
 set ::SIGNOFF_MODE func
-read_sdc $root/flow/twill_fde.sdc
+read_sdc $constraints
 
-# parasitics: sign-off's SPEF if newer than the database, else extraction on a routed database, else the placement
-# estimate
-set spef ""
-foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/$corner.spef $root/build/signoff/*/*/$corner.spef] {
-  if {[file mtime $candidate] > [file mtime $database]} {
-    set spef $candidate
-  }
-}
+# parasitics: extraction on a routed database, else the placement estimate
+# Each run extracts the database it checks: a sign-off SPEF found by name could belong to the other revision.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -146,15 +158,12 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "SPEF $spef"
-} elseif {$routed} {
+if {$routed} {
   # the extractor keeps its results in the database: the timer takes them through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  file mkdir $root/build/checks
-  set extracted $root/build/checks/[file rootname [file tail $database]]_$corner.spef
+  file mkdir $checks
+  set extracted $checks/[file rootname [file tail $database]]_$corner.spef
   write_spef $extracted
   read_spef $extracted
   set parasitics "extraction with the platform's rules"

@@ -1,18 +1,33 @@
-# Port registers of the symbol interface: the out_* registers on clock leaves of their own, fed flop to flop by the
-# output stage's last registers, which lie near the east edge at the boundary of its middle and southern thirds, the
-# sym_* inputs captured in the first register after the pin, and the inputs timed at the slow corner against the
-# later revision's 4.0 ns input budget. CHECK_DB names the database (default build/flow/final.odb).
+# Port registers of the symbol interface: the out_* registers on clock leaves of their own, in the ECO near the east
+# edge in the third that holds their pins, fed flop to flop by the output stage's last registers, which lie near the
+# east edge at the boundary of its middle and southern thirds, the sym_* inputs captured in the first register after
+# the pin, and the ports timed at the slow corner against the revision's budgets. CHECK_DB names the database
+# (default build/flow/final.odb), and CHECK_REVISION=eco checks the ECO's register sites and budgets with its
+# constraints and keeps its extraction in build/checks/eco. CHECK_DIR names another folder for it.
 #   openroad -no_splash -exit scripts/port_registers.tcl
 set root [file dirname [file dirname [file normalize [info script]]]]
 set database $root/build/flow/final.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database [file normalize $::env(CHECK_DB)]
 }
+set revision base
+if {[info exists ::env(CHECK_REVISION)]} {
+  set revision $::env(CHECK_REVISION)
+}
+# The base is held to the ECO's 4.0 ns input budget as well, the later revision's, which the base's layout must meet.
+set revisions [dict create \
+  base [dict create constraints flow/twill_fde.sdc checks build/checks third "" output_budget 2.9 input_budget 4.0] \
+  eco [dict create constraints eco/twill_fde_eco.sdc checks build/checks/eco third southern output_budget 3.6 \
+    input_budget 4.0]]
+if {![dict exists $revisions $revision]} {
+  puts "PORT REGISTERS FAIL unknown revision $revision"
+  exit 1
+}
 if {![file exists $database]} {
   puts "PORT REGISTERS FAIL no database $database"
   exit 1
 }
-puts "database $database"
+puts "database $database, $revision revision"
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -131,11 +146,40 @@ dict for {leaf members} $leaves {
   }
 }
 
-# the output stage's last registers: near the east edge at the boundary of its middle and southern thirds. The plan
-# says only "near": the allowance below is this check's own.
+# out_* port register sites
+# The ECO puts each port register in its pin's row at the east end of the core, so there they must lie near the east
+# edge, with the same allowance as below, in the southern third. The base leaves them where the placer put them, and
+# their sites are only reported.
 set near 100.0
 set die [$block getDieArea]
 set east [ord::dbu_to_microns [$die xMax]]
+set third [expr {[ord::dbu_to_microns [$die dy]] / 3.0}]
+set pin_third [dict get $revisions $revision third]
+set third_bottom [ord::dbu_to_microns [$die yMin]]
+set third_top [expr {$third_bottom + $third}]
+set lowest ""
+set highest ""
+set worst_x 0.0
+foreach inst $registers {
+  lassign [centre $inst] x y
+  set from_east [expr {$east - $x}]
+  set worst_x [expr {max($worst_x, $from_east)}]
+  set lowest [expr {$lowest eq "" ? $y : min($lowest, $y)}]
+  set highest [expr {$highest eq "" ? $y : max($highest, $y)}]
+  if {$pin_third ne "" && ($from_east > $near || $y < $third_bottom || $y > $third_top)} {
+    fail [format "port register %s at (%.1f, %.1f): %.1f um from the east edge or outside the southern third %.1f\
+      to %.1f" [get_full_name $inst] $x $y $from_east $third_bottom $third_top]
+  }
+}
+if {$pin_third eq ""} {
+  puts [format "  sites, reported: farthest %.1f um from the east edge, y %.1f to %.1f" $worst_x $lowest $highest]
+} elseif {[llength $registers]} {
+  puts [format "  sites: farthest %.1f um from the east edge (allowed %.0f), y %.1f to %.1f in the southern third\
+    %.1f to %.1f" $worst_x $near $lowest $highest $third_bottom $third_top]
+}
+
+# the output stage's last registers: near the east edge at the boundary of its middle and southern thirds. The plan
+# says only "near": the allowance is this check's own. The ECO leaves these registers where they are.
 set boundary [expr {[ord::dbu_to_microns [$die yMin]] + [ord::dbu_to_microns [$die dy]] / 3.0}]
 set worst_x 0.0
 set worst_y 0.0
@@ -187,14 +231,8 @@ foreach port [get_ports {sym_valid sym_i[*] sym_q[*]}] {
 }
 puts "  [llength [get_ports {sym_valid sym_i[*] sym_q[*]}]] pins, $captured capturing registers"
 
-# parasitics: sign-off's slow SPEF if newer than the database, else extraction on a routed database, else the
-# placement estimate
-set spef ""
-foreach candidate [glob -nocomplain $root/build/signoff/*/parasitics/slow.spef $root/build/signoff/*/*/slow.spef] {
-  if {[file mtime $candidate] > [file mtime $database]} {
-    set spef $candidate
-  }
-}
+# parasitics: extraction on a routed database, else the placement estimate
+# Each run extracts the database it checks: a sign-off SPEF found by name could belong to the other revision.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -212,16 +250,17 @@ foreach pin [pins_of [get_nets clk]] {
   }
 }
 set ::SIGNOFF_MODE func
-read_sdc $root/flow/twill_fde.sdc
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "SPEF $spef"
-} elseif {$routed} {
+read_sdc $root/[dict get $revisions $revision constraints]
+if {$routed} {
   # the extractor keeps its results in the database: the timer takes them through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  file mkdir $root/build/checks
-  set extracted $root/build/checks/[file rootname [file tail $database]]_slow.spef
+  set checks $root/[dict get $revisions $revision checks]
+  if {[info exists ::env(CHECK_DIR)]} {
+    set checks [file normalize $::env(CHECK_DIR)]
+  }
+  file mkdir $checks
+  set extracted $checks/[file rootname [file tail $database]]_slow.spef
   write_spef $extracted
   read_spef $extracted
   set parasitics "extraction with the platform's rules"
@@ -231,17 +270,37 @@ if {$spef ne ""} {
   set parasitics "placement estimate"
 }
 
-# the later revision's input budget, against the same mean clock arrival as the specification's constraints
-set input_budget 4.0
-set symbol_ports [get_ports {sym_valid sym_i[*] sym_q[*]}]
-set_input_delay {*}[at_mean_arrival clk] -max $input_budget $symbol_ports
-set worst [lindex [find_timing_paths -from $symbol_ports -path_delay max -group_path_count 1] 0]
-set slack [get_property $worst slack]
+# the revision's port budgets, against the same mean clock arrival as the specification's constraints
+# They are set here again, so that the check holds the budgets even where the constraints should drift from them.
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "IDEAL clocks, no clock tree in the database"}]
-puts "sym_* input timing, slow corner, $input_budget ns budget, $clocks, $parasitics"
-puts [format "  worst slack %.3f ns at %s" $slack [get_full_name [get_property $worst endpoint]]]
-if {$slack < 0} {
-  fail "the inputs miss the $input_budget ns budget"
+set input_budget [dict get $revisions $revision input_budget]
+set output_budget [dict get $revisions $revision output_budget]
+# CHECK_OUTPUT_BUDGET replaces the out_* budget, for the run that must fail on a budget the layout misses
+if {[info exists ::env(CHECK_OUTPUT_BUDGET)]} {
+  set output_budget $::env(CHECK_OUTPUT_BUDGET)
+  if {![string is double -strict $output_budget]} {
+    puts "PORT REGISTERS FAIL output budget $output_budget is no number"
+    exit 1
+  }
+}
+set symbol_ports [get_ports {sym_valid sym_i[*] sym_q[*]}]
+set output_ports [get_ports {out_valid out_dec_i[*] out_dec_q[*] out_soft_i[*] out_soft_q[*]}]
+set_input_delay {*}[at_mean_arrival clk] -max $input_budget $symbol_ports
+set_output_delay {*}[at_mean_arrival clk] -max $output_budget $output_ports
+foreach {label direction ports budget} [list sym_* -from $symbol_ports $input_budget out_* -to $output_ports \
+    $output_budget] {
+  puts "$label timing, slow corner, $budget ns budget, $clocks, $parasitics"
+  set worst [lindex [find_timing_paths $direction $ports -path_delay max -group_path_count 1] 0]
+  if {$worst eq ""} {
+    fail "no timed path $direction $label"
+    continue
+  }
+  set slack [get_property $worst slack]
+  puts [format "  worst slack %.3f ns from %s to %s" $slack [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+  if {$slack < 0} {
+    fail "$label misses the $budget ns budget"
+  }
 }
 
 if {!$::clock_tree_built} {
