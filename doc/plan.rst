@@ -449,8 +449,82 @@ phase of the first output adds a cycle of latency and frees about a cycle of the
 every first output from phase 475 to 492. At phase 474 the update's reads of R_(p-1) run past A(p + 1)'s writes. The
 model also accepts phase 473, which the schedule does not use.
 
-The cell count, the cell area and the outline are to be measured by the trial synthesis at W = 14. The requirements
-estimate about 31,000 cells, and the limits allow 62,000.
+The planned size is that of run r15's synthesis of the revised RTL at W = 14 (``make -C flow synth``, Yosys with
+``ABC_AREA = 1``, counted from its ``synth_stat.txt``): 59,567 logic cells, 7,239 of them flip-flops, on 830,844 um2,
+buffers and tie cells left out as sign-off's size check leaves them out. Synthesis also writes 61,780 buffers
+(615,129 um2), which the floorplan removes again (``REMOVE_ABC_BUFFERS``). The trial synthesis of the frozen RTL
+(*Twill-FDE runs*, trial synthesis) counted about 7% more logic cells. The outline is that of the section
+*Floorplan*. The requirements estimate about 31,000 cells. The specification's limit of 62,000 cells is a ceiling at
+twice that estimate, which the netlist meets with 4% to spare, and sign-off lets the synthesized netlist hold 1.5
+times the limit.
+
+The table gives each instance of the top its part of the netlist. A flip-flop belongs to the unit in its name. Any
+other cell belongs to the unit whose registers, macro pins or ports its output reaches before the next register,
+found by tracing run r15's netlist (``1_2_yosys.v``) back from every register input, and the 230 cells that reach
+several units are split evenly between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 18 16
+
+   * - Unit
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+     - Share of cells
+   * - ``u_tap_unit``
+     - 32,146
+     - 2,953
+     - 406,399
+     - 54.0%
+   * - ``u_engine``
+     - 22,428
+     - 3,224
+     - 336,612
+     - 37.7%
+   * - ``u_output_stage``
+     - 3,151
+     - 581
+     - 52,638
+     - 5.3%
+   * - ``u_ring``
+     - 919
+     - 255
+     - 18,144
+     - 1.5%
+   * - ``u_input_stage``
+     - 468
+     - 168
+     - 10,990
+     - 0.8%
+   * - logic at the SRAM macro pins
+     - 328
+     - 0
+     - 2,684
+     - 0.6%
+   * - ``u_sequencer``
+     - 87
+     - 19
+     - 1,465
+     - 0.1%
+   * - the top's port registers and ``u_core_reset``, ``u_ring_reset``
+     - 39
+     - 39
+     - 1,913
+     - 0.1%
+
+The design is about twice the requirements' estimate mainly because of its multipliers. The tap unit forms Z
+from eight exact real products of 16 by 14 bits and the update from eight of 14 by 14 bits, each summed in carry-save
+form, and its apply and update hold 29,286 cells. The engine's stages 2, 4 and 6, which multiply every sample by its
+twiddle, hold 17,349. Together they are 78% of the logic. The flip-flops are 12% of the cells but 43% of the area
+(354,630 um2 at 49.0 um2 each). Of them, 1,764 are the flop delay lines of engine stages 1, 2, 3, 6, 7 and 8, and
+6,384 have no reset.
+
+The final layout of run r15 holds 72,988 cells on 1,141,308 um2, fill aside (sign-off's ``placed_cells`` and
+``cell_area_um2``). Its 59,902 logic cells, flops and clock gates differ from the netlist's by the clock gates, which
+the flow copies to 252, and by 87 cells of the flow's repair steps. The layout adds 8,448 buffers of the clock trees, the
+scan controls and timing repair, 976 hold delay cells, 3,407 tie cells, most of them on the reset pins of the flops
+without reset, and 255 antenna diodes. Every flop becomes a scan flop of 63.5 um2, which adds 105,083 um2.
 
 
 Resets
