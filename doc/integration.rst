@@ -810,9 +810,25 @@ the final netlist, through which it shifted a pattern in every chain.
 ``scan_en`` selects the scan input of every flop. ``test_mode`` bypasses the two reset synchronizers and opens every
 clock gate. Sign-off holds both at the mode's constants by case analysis, so no path from them is timed. The flow
 builds their buffer trees for five ``clk`` cycles (36.35 ns) from the pin, so they may change only between shift
-cycles. No chain ends on a synchronizer's first stage. The constraints define only these two modes, so a cycle with
-``scan_en`` at 0 and ``test_mode`` at 1 is not timed. The RTL ties ``scan_out`` low, and only the stitched netlist
-drives it.
+cycles. No chain ends on a synchronizer's first stage. The constraints define only these two modes, which together
+cover a capture cycle, as the next section gives. The RTL ties ``scan_out`` low, and only the stitched netlist drives
+it.
+
+Capture cycles
+~~~~~~~~~~~~~~
+
+A capture cycle holds ``scan_en`` at 0 and ``test_mode`` at 1. It needs no mode of its own: func and shift together
+time it at any ``clk`` period of 7.27 ns or longer. With ``scan_en`` at 0 every flop takes its functional input, and
+``test_mode`` does only two things in the RTL: it bypasses the reset synchronizers and forces the clock gates' test
+enables, and neither changes a data path. Run r15's capture timing (``scripts/capture_timing.tcl``, *Twill-FDE runs*,
+run record capture_r15) timed the base revision at 7.27 ns in func and in capture at the slow and fast corners. The
+worst setup and hold slacks of capture equal func's. The only endpoints whose slack moves are the reset pins of the
+851 registers that ``rst_n`` and ``ring_rst_n`` clear directly in test mode, and the bypass multiplexers' inputs,
+which have no check in either mode. Those reset pins are bounded from the reset ports at 7.27 ns with clock latency
+ignored whatever the clock's period, and shift times each of them with capture's slack. A longer ``clk`` period only
+adds setup slack, and hold does not depend on it. The top settles ``scan_en`` before a capture edge, as for shift, and
+holds ``rst_n`` and ``ring_rst_n`` still around capture edges, since no hold or removal check covers them in test
+mode.
 
 
 Models and estimates
@@ -855,7 +871,8 @@ mode in a session of their own.
    * - File
      - Content
    * - ``twill_fde.gds``
-     - the layout with fill, SRAM macros included
+     - the layout with filler cells in the rows and no density fill, SRAM macros included (section *Fill and
+       density*)
    * - ``twill_fde.lef``
      - the abstract, with the outline, the pins and an obstruction over the whole outline on Metal1 to TopMetal1
    * - ``twill_fde_slow.lib``
@@ -881,3 +898,71 @@ mode in a session of their own.
 The timing models carry the clock tree's latency and no source latency, and they and the constraints omit the driving
 cells, because the model writer would count the driver into every arc of the block. The constraints refer each clock's
 budgets to the clock pin of one of its registers, so they time the netlist with its parasitics and not the abstract.
+
+
+Fill and density
+----------------
+
+The GDS of each revision holds the kit's filler cells ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and
+``sg13g2_fill_8`` (the flow's ``FILL_CELLS``) in every row site that no other cell takes, 129,733 of them in run r15's
+base revision. It holds no density fill, no shape on the kit's filler datatype of any layer, because the flow's
+density fill step runs only with ``USE_FILL``, which the flow leaves unset, and so copied the routed database. Both
+were counted in r15's GDS with KLayout. Sign-off's DRC runs the kit's main and extra rules, and the block's sign-off
+does not ask for the kit's density rules, so sign-off has not checked the block's density.
+
+The kit's density deck (its KLayout ``run_drc.py --density_only``) on run r15's base GDS alone measures the block's
+density over the outline and in the deck's 18 windows of 800 by 800 um that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 16 24
+
+   * - Layer
+     - Kit's rules
+     - Over the outline
+     - Windows below the minimum
+   * - Activ
+     - AFil.g and AFil.g1 (35 to 55% over the chip), AFil.g2 and AFil.g3 (25 to 65% in a window)
+     - 34.62%
+     - none
+   * - GatPoly
+     - GFil.g (at least 15% over the chip)
+     - 23.22%
+     -
+   * - Metal1
+     - M1.j and M1.k (35 to 60% over the chip), M1Fil.h and M1Fil.k (25 to 75% in a window)
+     - 27.69%
+     - 2
+   * - Metal2
+     - M2.j, M2.k, M2Fil.h and M2Fil.k, as Metal1
+     - 14.90%
+     - 18
+   * - Metal3
+     - M3.j, M3.k, M3Fil.h and M3Fil.k
+     - 20.56%
+     - 13
+   * - Metal4
+     - M4.j, M4.k, M4Fil.h and M4Fil.k
+     - 11.46%
+     - 18
+   * - Metal5
+     - M5.j, M5.k, M5Fil.h and M5Fil.k
+     - 9.54%
+     - 18
+   * - TopMetal1
+     - TM1.c and TM1.d (25 to 70% over the chip)
+     - 5.70%
+     -
+   * - TopMetal2
+     - TM2.c and TM2.d, as TopMetal1
+     - none drawn
+     -
+
+The top runs the kit's density fill over the whole chip, the block's area included, and then the kit's density rules,
+these and LBE.i, on the merged layout. Every window that lies within the block is short of Metal2, Metal4 and Metal5,
+so the block's area itself must be filled on Metal1 to Metal5; fill around the block cannot make up for it. The block
+allows fill in its area on every layer, kept to the kit's fill rules against the block's own shapes. Its abstract
+obstructs Metal1 to TopMetal1 over the whole outline, so the fill is placed against the block's GDS, not its
+abstract. TopMetal1 is filled between the block's supply straps, and TopMetal2 is the top's. The block's timing and
+its hand-off views include no fill, so the top extracts the filled block and times it again at the slow and fast
+corners.

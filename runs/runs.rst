@@ -39,12 +39,13 @@ r11    clock tree        +0.118    0.0        0.049       n/a       n/a    2.00 
 r11    detailed route    +0.07     0.0        n/a         0         0 (r)  2.01      signoff_r11.rst
 r11    sign-off          met       0.0        -0.058      0         n/a    2.01      signoff_r11.rst
 r12    sign-off          +0.161    0.0        0.084       0         0      2.01      signoff_r11.rst
-r13    clock tree        +0.069    n/a       0.050       n/a       n/a    n/a       cts_r13.rst
+r13    clock tree        +0.069    n/a        0.050       n/a       n/a    n/a       cts_r13.rst
 r13    repair, timing    +0.143    0.0        0.098       0         0 (r)  n/a       signoff_r13.rst
 r14    sign-off, base    +0.159    0.0        0.084       0         0      n/a       signoff_r14.rst
 r14    sign-off, ECO     +0.159    0.0        0.084       0         0      n/a       signoff_r14.rst
 r15    sign-off, base    +0.155    0.0        0.074       0         0      n/a       signoff_r15.rst
 r15    sign-off, ECO     +0.155    0.0        0.080       0         0      n/a       signoff_r15.rst
+r15    capture timing    +0.291    n/a        0.090       n/a       n/a    n/a       capture_r15.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r15, for both revisions: the base revision's from the run itself and the ECO's from its rerun on the same build. It is written by ``make signoff
@@ -58,6 +59,10 @@ grid and scan stitching; its figures say nothing about the design.
 Schedule r1 is a run of the cycle model, not of the flow: it searched all 40,320 engine stage orders, placed the
 memory plan of the revised schedule and accepted it at 1,005 cycles with spread 0 (record ``schedule_r1.rst``). Runs
 r14 and later build the RTL of that schedule.
+
+Capture r15 is a timing run on r15's base database, not a flow run: it timed a scan capture cycle at 7.27 ns
+against func at the slow and fast corners with the platform's nominal extraction unscaled, so its slacks differ from
+sign-off's, and found that func and shift together cover capture (record ``capture_r15.rst``).
 
 Bench r1 is a run of the bench and of sign-off's mutant check, not of the flow: it added the crossing run and the MSE
 checks after core resets, and found that none of the five surviving mutants changes a port value that the
