@@ -52,9 +52,14 @@ own-checks: scan-flush scan-flush-break clock-report port-registers utilization
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4
 
-# the flush must fail on a chain cut in the middle
+# the flush must fail on the chain cut in the middle and on no other; a crash is no such failure
 scan-flush-break:
-	! python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4 --break 3 --work build/scan_flush_break
+	mkdir -p build/scan_flush_break
+	! python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4 --break 3 --work build/scan_flush_break \
+	  > build/scan_flush_break/flush.log 2>&1
+	cat build/scan_flush_break/flush.log
+	grep -Eq "^ +3 .* FAIL$$" build/scan_flush_break/flush.log
+	grep -q "^SCAN FLUSH FAIL 1 failure" build/scan_flush_break/flush.log
 
 clock-report:
 	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/clock_report.tcl
