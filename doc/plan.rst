@@ -460,8 +460,8 @@ times the limit.
 
 The table gives each instance of the top its part of the netlist. A flip-flop belongs to the unit in its name. Any
 other cell belongs to the unit whose registers, macro pins or ports its output reaches before the next register,
-found by tracing run r15's netlist (``1_2_yosys.v``) back from every register input, and the 230 cells that reach
-several units are split evenly between them.
+found by tracing run r15's netlist (``1_2_yosys.v``) back from every register input, and the 167 cells that reach
+several units are split evenly between them. ``scripts/unit_shares.py`` writes the table from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +485,7 @@ several units are split evenly between them.
    * - ``u_output_stage``
      - 3,151
      - 581
-     - 52,638
+     - 52,639
      - 5.3%
    * - ``u_ring``
      - 919
@@ -500,7 +500,7 @@ several units are split evenly between them.
    * - logic at the SRAM macro pins
      - 328
      - 0
-     - 2,684
+     - 2,682
      - 0.6%
    * - ``u_sequencer``
      - 87
@@ -966,6 +966,16 @@ The layout checks run on the repair stage's database, ``build/flow/repair.odb``,
 run r15). The ECO revision has four checks of its own, in *Twill-FDE runs*, run record eco_r1, which all pass in run
 r15 with 107 of 72,997 instances disturbed.
 
+``make signoff`` runs the same layout checks on the ECO's database, ``build/flow/eco.odb``, with the ECO's
+constraints (``make checks-eco``). There the ``out_*`` pins must lie in the southern third of the east edge, the
+``out_*`` port registers within 100 um of the east edge in that third, and the ``out_*`` outputs meet the ECO's 3.6 ns
+budget. Each check extracts the database it checks, and the ECO's results go to ``build/checks/eco`` and
+``build/scan_flush_eco``. Each ECO check also runs on a bad input on which it must fail: the cut chain, the placed
+database without a clock tree, the base's database for the port register sites and the pin sides, and a 6.0 ns
+``out_*`` budget for the output timing. On run r15's ECO database all pass, with the clock figures of the base, the
+port registers at 1.964 to 2.000 ns and within 38.6 um of the east edge, and worst slacks of 2.082 ns for ``out_*``
+and 1.409 ns for ``sym_*``.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
@@ -988,8 +998,9 @@ r15 with 107 of 72,997 instances disturbed.
      - pass for all eight chains, and the cut chain fails
    * - ``scripts/port_registers.tcl``
      - the output stage's last registers near the east edge, the port registers on leaves of their own, the
-       ``sym_*`` capture registers, and the ECO's 4.0 ns input budget at the present register sites
-     - pass, worst input slack 1.409 ns
+       ``sym_*`` capture registers, the ECO's 4.0 ns input budget at the present register sites, and the ``out_*``
+       outputs against the base's 2.9 ns budget
+     - pass, worst input slack 1.409 ns, worst output slack 3.140 ns
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 
