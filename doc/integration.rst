@@ -849,8 +849,8 @@ are estimates.
      - the typical corner only, standard cells and SRAMs alike, with the SRAMs' power placed on their abstracts' supply
        pins and the activity of a simulation without cell delays, which leaves out glitch power
    * - slow and fast timing in the hand-off views
-     - the platform's extraction rules, which have one nominal corner. Sign-off scales the capacitance by 1.12 at the
-       slow and 0.88 at the fast corner, and the hand-off SPEF and timing models use the nominal extraction unscaled
+     - the platform's extraction rules, which have one nominal corner. Sign-off and the hand-off SPEF and timing
+       models scale its capacitance by 1.12 at the slow and 0.88 at the fast corner
    * - timing through the SRAMs, at every corner
      - the kit's SRAM Liberty, unchecked against the macros' contents
 
