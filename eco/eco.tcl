@@ -370,16 +370,22 @@ puts "eco: $electrical_buffers electrical buffers added, [llength $names] nets t
 global_route -end_incremental
 
 # route
+# The clock nets were held for the repair only. The move can leave an antenna on a port register's clock leaf, and
+# a held net stops repair_antennas (ODB-0373), so the hold ends here. Jumpers come first, so that a clock net gets a
+# diode only where they fail.
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
 detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
+while {[check_antennas] && $antenna_rounds < 2} {
+    repair_antennas -jumper_only
     detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
     incr antenna_rounds
 }
-if {[check_antennas]} {
-    repair_antennas -jumper_only
+while {[check_antennas] && $antenna_rounds < 4} {
+    repair_antennas
     detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
+    incr antenna_rounds
 }
 check_antennas -report_file $reports/6_0_eco_antennas.log
 
