@@ -8,8 +8,8 @@ import sys
 #   python3 scripts/compare_builds.py FIRST/build SECOND/build [--through STAGE]
 # A database counts as the same where its bytes are equal, or else where its content is: every instance with its
 # master, site, orientation and status, every net with its pins, routing guides and wire length. The synthesized
-# netlist is compared without its src attributes, which name the checkout's path. Exit status 1 if any stage differs
-# or is missing.
+# netlist is compared without its src attributes, which name the checkout's path, and the GDS without its dates.
+# Exit status 1 if any stage differs or is missing.
 
 STAGES = ["1_synth", "2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell", "2_4_floorplan_pdn",
           "3_1_place_gp_skip_io", "3_2_place_iop", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "4_1_cts",
@@ -43,7 +43,24 @@ if os.environ.get("COMPARE_DB"):
     sys.exit(0)
 
 
+def gds_digest(path):
+    # BGNLIB and BGNSTR records carry the time of writing: hash every record but their dates
+    data = open(path, "rb").read()
+    digest = hashlib.sha1()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4:
+            break
+        record = data[offset + 2]
+        digest.update(data[offset:offset + 4] if record in (0x01, 0x05) else data[offset:offset + length])
+        offset += length
+    return digest.hexdigest()
+
+
 def file_digest(path, strip_src=False):
+    if path.endswith(".gds"):
+        return gds_digest(path)
     data = open(path, "rb").read()
     if strip_src:
         data = re.sub(rb'\(\* src = "[^"]*" \*\)', b"", data)
@@ -73,6 +90,7 @@ items = [("synthesized netlist", "base/1_2_yosys.v")]
 items += [(stage, f"base/{stage}.odb") for stage in stages]
 if not through:
     items += [(f"{variant} {stage}", f"{variant}/{stage}.odb") for variant, stage in VARIANTS]
+    items += [(f"{variant} GDS", f"{variant}/6_final.gds") for variant, stage in VARIANTS]
 
 differing = 0
 print(f"{'stage':28s} {'first':22s} {'second':22s} result")
@@ -84,9 +102,9 @@ for name, relative in items:
         continue
     netlist = relative.endswith(".v")
     digests = [file_digest(path, strip_src=netlist) for path in paths]
-    result = "same bytes" + (" without src attributes" if netlist else "")
+    result = "same bytes" + (" without src attributes" if netlist else " but dates" if relative.endswith(".gds") else "")
     if digests[0] != digests[1]:
-        contents = [None] if netlist else [content_digest(path) for path in paths]
+        contents = [None] if netlist or relative.endswith(".gds") else [content_digest(path) for path in paths]
         if len(contents) == 2 and None not in contents and contents[0] == contents[1]:
             result = "same content, other bytes"
         else:
