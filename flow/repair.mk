@@ -10,11 +10,12 @@ REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)
 repair: final
 	$(MAKE) --no-print-directory $(BUILD)/repair.odb
 
-$(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl
+$(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl $(CURDIR)/repair.mk
 	$(MAKE) --no-print-directory do-repair
 
-# The extraction takes a session of its own, as it leaves wires that the router refuses. The second round reads
-# the first round's result, so that the nets it laid again are judged by their extracted wires.
+# The extraction takes a session of its own, as it leaves wires that the router refuses. Each later round reads the
+# round before, so that the nets it laid again are judged by their extracted wires. A third round was added after
+# run r16, whose second round laid a net again that sign-off then read at 302.9 fF against 300.
 do-repair:
 	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=extract \
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_extract
@@ -25,6 +26,11 @@ do-repair:
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_extract
 	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_1_repaired.odb REPAIR_ROUND=2 REPAIR_STEP=repair \
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_repair
+	cp $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_0_2_repaired.odb
+	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_2_repaired.odb REPAIR_ROUND=3 REPAIR_STEP=extract \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_3_extract
+	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_2_repaired.odb REPAIR_ROUND=3 REPAIR_STEP=repair \
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_3_repair
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	$(REPAIR_ORFS) do-6_report do-gds
 	cp $(REPAIR_RESULTS)/6_final.odb $(BUILD)/repair.odb

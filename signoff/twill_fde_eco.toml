@@ -28,10 +28,11 @@ gds = "$build/results/ihp-sg13g2/twill_fde/eco/6_final.gds"
 [frozen]
 start = "$build/results/ihp-sg13g2/twill_fde/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-# The repair stage may put hold buffers between a port register and its pin, and the ECO moves them with it. Their
-# names follow the build, so hold* is wider than the moved cells; scripts/eco_check.py lists every cell that moved.
-except = ["out_*", "output*", "hold*"]
-reason = "the port registers follow the out_* pins with the output buffer before each pin and any hold buffer between them, which the flow names output or hold followed by a number that changes from run to run"
+# Sign-off fails an except entry that matches no change. The build is the same in every folder since run r16, and
+# in its layout no hold buffer lies between a port register and its pin, so hold* is gone; scripts/eco_check.py lists
+# every cell that moved.
+except = ["out_*", "output*"]
+reason = "the port registers follow the out_* pins with the output buffer before each pin, which the flow names output followed by a number"
 
 [[mode]]
 name = "func"
