@@ -127,20 +127,23 @@ set register_names [lmap inst $registers {get_full_name $inst}]
 dict for {leaf members} $leaves {
   set others {}
   set dummies 0
+  set diodes 0
   foreach pin [pins_of [get_nets $leaf]] {
     set inst [$pin instance]
     if {![$pin is_load] || [get_full_name $inst] in $register_names} {
       continue
     }
-    # the tree builder's dummy loads balance a leaf and drive nothing
+    # the tree builder's dummy loads balance a leaf and drive nothing, and the router's antenna diodes use no clock
     if {([get_property $inst is_buffer] || [get_property $inst is_inverter]) && [output_net $inst] eq "NULL"} {
       incr dummies
+    } elseif {[get_property [get_property $inst liberty_cell] name] eq "sg13g2_antennanp"} {
+      incr diodes
     } else {
       lappend others [get_full_name $pin]
     }
   }
-  puts [format "  leaf %-36s %2d port registers, %2d dummy loads, %4d other loads" $leaf [llength $members] \
-    $dummies [llength $others]]
+  puts [format "  leaf %-36s %2d port registers, %2d dummy loads, %2d diodes, %4d other loads" $leaf \
+    [llength $members] $dummies $diodes [llength $others]]
   if {[llength $others]} {
     fail "clock leaf $leaf also drives [lindex $others 0][expr {[llength $others] > 1 ? { and more} : {}}]"
   }
