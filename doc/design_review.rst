@@ -348,3 +348,51 @@ probes ``--b-start 531`` and ``--output-start 474`` each move one phase of the s
      - The fallback of re-forming Z is removed. The stored Z_m fits in words 0 to 127 of its bank, and the update
        reads it.
      - None needed.
+
+
+Release review
+--------------
+
+These cases were found when release 1.0 was built again from a clean checkout in another folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - E1
+     - One commit built another layout in another folder. Two flow hooks sorted odb handles, whose text is a memory
+       address: the output stage's last registers took their grid sites in that order, and the scan stitching by
+       location followed, so the builds parted at global placement and every later figure moved. Release 1.0's
+       figures did not reproduce, and both revisions failed the record check.
+     - high
+     - Fixed. Both hooks sort by instance name (commit ``5aa30d5``).
+     - Runs r16 and r17 (*Flow runs*, run record reproduction r16): two clean checkouts in two folders gave equal
+       databases at every stage, compared by ``scripts/compare_builds.py``.
+   * - E2
+     - The reset exceptions covered every pin the reset reaches, the antenna diodes on the reset nets among them, so
+       the count of excepted endpoints followed the layout.
+     - medium
+     - Fixed. The four reset exceptions end at the registers' reset pins (commit ``171a779``).
+     - Sign-off's timing group on run r15's database with the new constraints, run and passed: 1,966 excepted
+       endpoints, none of them a diode. Runs r16 and r17 (run record reproduction r16).
+   * - E3
+     - The clock report, the port register check, the floorplan check and the scan flush ran on the base revision's
+       database only, so the ECO revision's clock insertion, skew and port register sites were not measured.
+     - medium
+     - Fixed. ``make signoff`` runs the same checks on the ECO's database with its constraints, pin third and port
+       budgets (commit ``0ff370f``).
+     - Run r16 (run record reproduction r16), every check of both revisions passed. Each ECO check failed on its bad
+       input.
+   * - E4
+     - The ECO's move can leave an antenna violation on a port register's clock leaf. The repair step held every clock
+       net with dont_touch through routing, and repair_antennas stops on a held net (ODB-0373), which ended the
+       first attempt of runs r16 and r17.
+     - high
+     - Fixed. The hold ends after the timing repair, and antennas are mended with jumpers before diodes (commit
+       ``c8c340e``).
+     - Run r16, resumed on its own build (run record reproduction r16).

@@ -10,7 +10,9 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r15, which built both revisions of the current RTL.
+layout are those of run r16, which built both revisions of the current RTL at commit ``c8c340e`` and is not signed
+off: sign-off found one net at 302.9 fF against 300 fF, which the README's status gives. Those of the signed-off
+release 1.0 are in *Flow runs*, run record r15.
 
 
 Ports and pins
@@ -572,46 +574,52 @@ between them, each as one bundle with a four-phase request and acknowledge throu
 constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
 clock groups. Each synchronous port is timed on a single clock, as the port table gives.
 
-Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r15's clock
-report (``make clock-report``) on the base revision with propagated clocks, the extracted wires and the 5% late
-derate. ``clk`` has 7,125 sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128. The ECO revision keeps the
-same tree; only the leaf wires to the moved port registers change, and its insertion delays were not measured in
-run r15.
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r16's clock
+report (``make clock-report`` and ``make clock-report-eco``) on each revision's database with propagated clocks, the
+extracted wires and the 5% late derate. ``clk`` has 7,125 sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128.
+The ECO revision keeps the base's tree; only the leaf wires to the moved port registers change, and two antenna
+diodes hang on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 22 14 20
+   :widths: 24 10 18 12 18 12
 
    * - Sinks
      - Corner
-     - Insertion delay
-     - Mean
-     - Skew
+     - Base insertion delay
+     - Base skew
+     - ECO insertion delay
+     - ECO skew
    * - ``clk``
      - slow
-     - 1.822 to 2.315 ns
-     - 2.112 ns
-     - 0.493 ns
+     - 1.803 to 2.258 ns
+     - 0.455 ns
+     - 1.803 to 2.258 ns
+     - 0.455 ns
    * - ``clk``
      - fast
-     - 0.866 to 1.149 ns
-     - 1.010 ns
-     - 0.283 ns
+     - 0.830 to 1.125 ns
+     - 0.295 ns
+     - 0.830 to 1.124 ns
+     - 0.294 ns
    * - ``ring_clk``
      - slow
-     - 0.911 to 0.992 ns
-     - 0.935 ns
-     - 0.081 ns
+     - 0.886 to 0.984 ns
+     - 0.098 ns
+     - 0.886 to 0.984 ns
+     - 0.098 ns
    * - ``ring_clk``
      - fast
-     - 0.409 to 0.447 ns
-     - 0.425 ns
-     - 0.038 ns
+     - 0.395 to 0.440 ns
+     - 0.045 ns
+     - 0.395 to 0.440 ns
+     - 0.045 ns
    * - ``out_*`` port registers
      - slow
-     - 1.945 to 1.955 ns
-     - 1.952 ns
-     - 0.010 ns
+     - 2.004 to 2.013 ns
+     - 0.009 ns
+     - 2.024 to 2.068 ns
+     - 0.045 ns
 
 The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink (the
 *Twill-FDE specification*, section *Clocks*). The top balances its clock tree to the ``clk`` and ``ring_clk`` pins
@@ -713,10 +721,11 @@ These are the block's assumptions until the top gives its own. Setup is checked 
 hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C) corners.
 
-Run r15 meets each revision's budgets in both modes, with a worst setup slack of +0.155 ns at the slow corner in
-each and a worst hold slack at the fast corner of +0.074 ns in the base revision and +0.080 ns in the ECO revision.
-At the base revision's register sites the ECO's 4.0 ns input budget leaves a worst ``sym_*`` slack of 1.409 ns in run
-r15's port register check (``make port-registers``).
+Run r16 meets each revision's budgets in both modes, with a worst setup slack at the slow corner of +0.109 ns in the
+base revision and +0.176 ns in the ECO revision, and a worst hold slack at the fast corner of +0.075 ns and +0.098 ns.
+In run r16's port register checks (``make port-registers`` and ``make port-registers-eco``) the worst ``sym_*`` slack
+at the 4.0 ns budget is 1.370 ns, and the worst ``out_*`` slack is 3.285 ns at the base's 2.9 ns and 2.298 ns at
+the ECO's 3.6 ns.
 
 
 Power
@@ -748,7 +757,7 @@ at least this densely (the *Twill-FDE specification*, section *Power*).
      - 204
 
 The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
-to them is the top's own share. Run r15's static analysis, with ideal supplies at the feed points and the workload's
+to them is the top's own share. Run r16's static analysis, with ideal supplies at the feed points and the workload's
 activity, finds the worst drop below.
 
 .. list-table::
@@ -756,16 +765,16 @@ activity, finds the worst drop below.
    :widths: 20 40 40
 
    * - Rail
-     - Worst static drop, run r15
+     - Worst static drop, run r16
      - Unused of the block's 3%
    * - ``VDD``
-     - 1.88 mV, 0.16%
-     - 2.84%
+     - 1.84 mV, 0.15%
+     - 2.85%
    * - ``VSS``
-     - 2.15 mV, 0.18%
-     - 2.82%
+     - 1.90 mV, 0.16%
+     - 2.84%
 
-The block draws 150.6 mW in the same run, at the typical corner with the workload's activity. Both figures are
+The block draws 151.4 mW in the same run, at the typical corner with the workload's activity. Both figures are
 estimates (section *Models and estimates*).
 
 
@@ -773,8 +782,8 @@ Scan
 ----
 
 Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r15's scan flush (``make scan-flush``) traced in
-the final netlist, through which it shifted a pattern in every chain.
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r16's scan flushes (``make scan-flush`` and ``make
+scan-flush-eco``) traced in the final netlist of each revision, through which they shifted a pattern in every chain.
 
 .. list-table::
    :header-rows: 1

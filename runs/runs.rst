@@ -46,10 +46,13 @@ r14    sign-off, ECO     +0.159    0.0        0.084       0         0      n/a  
 r15    sign-off, base    +0.155    0.0        0.074       0         0      n/a       signoff_r15.rst
 r15    sign-off, ECO     +0.155    0.0        0.080       0         0      n/a       signoff_r15.rst
 r15    capture timing    +0.291    n/a        0.090       n/a       n/a    n/a       capture_r15.rst
+r16    sign-off, base    +0.109    0.0        0.075       0         0      n/a       reproduction_r16.rst
+r16    sign-off, ECO     +0.176    0.0        0.098       0         0      n/a       reproduction_r16.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r15, for both revisions: the base revision's from the run itself and the ECO's from its rerun on the same build. It is written by ``make signoff
-RECORD=1``, which passes ``--record`` to ``signoff run``, and later full runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r16, for both revisions, both of
+which failed sign-off in that run. It is written by ``make signoff RECORD=1``, which passes ``--record`` to
+``signoff run``, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
 
@@ -67,3 +70,6 @@ sign-off's, and found that func and shift together cover capture (record ``captu
 Bench r1 is a run of the bench and of sign-off's mutant check, not of the flow: it added the crossing run and the MSE
 checks after core resets, and found that none of the five surviving mutants changes a port value that the
 specifications define (record ``bench_r1.rst``).
+
+Runs r16 and r17 are two clean checkouts of one commit in two folders, built side by side to find and remove what
+made a build depend on its folder (record ``reproduction_r16.rst``). Their databases are equal at every stage.
