@@ -386,8 +386,10 @@ These cases were found when release 1.0 was built again from a clean checkout in
      - medium
      - Fixed. ``make signoff`` runs the same checks on the ECO's database with its constraints, pin third and port
        budgets (commit ``0ff370f``).
-     - Run r16 (run record reproduction r16), every check of both revisions passed. Each ECO check failed on its bad
-       input.
+     - Run r16 (run record reproduction r16): the ECO's clock report gave ``clk`` 1.803 to 2.258 ns with 0.455 ns
+       of skew at the slow corner and the ``out_*`` registers at 2.024 to 2.068 ns. Every check of both revisions
+       passed but the ECO's port register check, which took two antenna diodes on a port register's clock leaf for
+       other loads; after commit ``bb2db57`` it passes on r16's ECO database. Each ECO check failed on its bad input.
    * - E4
      - The ECO's move can leave an antenna violation on a port register's clock leaf. The repair step held every clock
        net with dont_touch through routing, and repair_antennas stops on a held net (ODB-0373), which ended the
@@ -395,4 +397,5 @@ These cases were found when release 1.0 was built again from a clean checkout in
      - high
      - Fixed. The hold ends after the timing repair, and antennas are mended with jumpers before diodes (commit
        ``c8c340e``).
-     - Run r16, resumed on its own build (run record reproduction r16).
+     - Run r16, resumed on its own build (run record reproduction r16): jumpers left the five antenna violations,
+       six diodes cleared them, and the ECO's sign-off passed its antenna, clock tree and routing items.
