@@ -376,6 +376,15 @@ global_route -end_incremental
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
+# Diodes take free sites only: every placed cell stays locked while they go in, since legalizing them moved two
+# unchanged buffers in a run of 3eeab1b, which the frozen check does not allow.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 2} {
     repair_antennas -jumper_only
@@ -386,6 +395,9 @@ while {[check_antennas] && $antenna_rounds < 4} {
     repair_antennas
     detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
     incr antenna_rounds
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_antennas -report_file $reports/6_0_eco_antennas.log
 
