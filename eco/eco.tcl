@@ -90,14 +90,14 @@ proc port_chain {bterm} {
 }
 
 # legalize the moved cells
-# Cells that neither move nor change stay where they are, and so does every register other than the port registers.
+# Every cell of the base but the moved ones stays where it is, resized or not; only the moved and the new cells are
+# placed.
 proc legalize {} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[info exists ::is_moved($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {![[$inst getMaster] isSequential] && (![info exists ::master_before($name)] ||
-            $::master_before($name) ne [[$inst getMaster] getName])} continue
+        if {![info exists ::master_before($name)]} continue
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -351,6 +351,58 @@ set electrical_buffers [buffer_electrical_misses first]
 # 0.04 ns by which the placement estimate of a changed net missed its routed hold in run r6.
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
+
+# resized cells keep their sites
+# The frozen check allows a cell a new size but no new site, and in a run of 3fc6c08 legalization moved two buffers
+# that had grown into their neighbours. A resized cell that overlaps a cell of the base gets its old size back and
+# keeps it, and the repair runs again.
+proc misfit_cells {} {
+    set block [ord::get_db_block]
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists ::is_moved($name)] || ![info exists ::master_before($name)]} continue
+        if {$::master_before($name) ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    set misfits {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set name [$other getName]
+            if {$other eq $inst || [info exists ::is_moved($name)] || ![info exists ::master_before($name)]} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+                [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+                lappend misfits $inst
+                break
+            }
+        }
+    }
+    return $misfits
+}
+set restored {}
+set repair_rounds 1
+while {[llength [set misfits [misfit_cells]]]} {
+    if {$repair_rounds == 4} {
+        utl::error ECO 4 "[llength $misfits] resized cells still overlap their neighbours"
+    }
+    foreach inst $misfits {
+        set name [$inst getName]
+        puts "eco: $name keeps $::master_before($name) and its site"
+        $inst swapMaster [[ord::get_db] findMaster $::master_before($name)]
+        $inst setDoNotTouch 1
+        lappend restored $inst
+    }
+    repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
+    incr repair_rounds
+}
+foreach inst $restored {
+    $inst setDoNotTouch 0
+}
+puts "eco: [llength $restored] resized cells restored in [expr {$repair_rounds - 1}] more repair rounds"
 incr electrical_buffers [buffer_electrical_misses second]
 report_state "repaired, before legalization"
 legalize
