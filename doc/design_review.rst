@@ -372,7 +372,9 @@ These cases were found when release 1.0 was built again from a clean checkout in
      - high
      - Fixed. Both hooks sort by instance name (commit ``5aa30d5``).
      - Runs r16 and r17 (*Flow runs*, run record reproduction r16): two clean checkouts in two folders gave equal
-       databases at every stage, compared by ``scripts/compare_builds.py``.
+       databases at every stage, compared by ``scripts/compare_builds.py``. Runs r18 and r19 (run record release
+       r18): the same for release 1.0.1, with both GDS equal but their dates, and both runs signed off both
+       revisions.
    * - E2
      - The reset exceptions covered every pin the reset reaches, the antenna diodes on the reset nets among them, so
        the count of excepted endpoints followed the layout.
@@ -390,6 +392,8 @@ These cases were found when release 1.0 was built again from a clean checkout in
        of skew at the slow corner and the ``out_*`` registers at 2.024 to 2.068 ns. Every check of both revisions
        passed but the ECO's port register check, which took two antenna diodes on a port register's clock leaf for
        other loads; after commit ``bb2db57`` it passes on r16's ECO database. Each ECO check failed on its bad input.
+       Run r18 (run record release r18): ``clk`` 1.806 to 2.261 ns with 0.455 ns of skew at the slow corner, the
+       ``out_*`` registers at 2.026 to 2.071 ns, and every check of both revisions passed.
    * - E4
      - The ECO's move can leave an antenna violation on a port register's clock leaf. The repair step held every clock
        net with dont_touch through routing, and repair_antennas stops on a held net (ODB-0373), which ended the
@@ -399,3 +403,19 @@ These cases were found when release 1.0 was built again from a clean checkout in
        ``c8c340e``).
      - Run r16, resumed on its own build (run record reproduction r16): jumpers left the five antenna violations,
        six diodes cleared them, and the ECO's sign-off passed its antenna, clock tree and routing items.
+   * - E5
+     - The repair stage's second round judged a net within its capacitance margin and then laid it again, and
+       sign-off read the new wire of ``fanout21616`` at 302.9 fF against 300 fF in run r16.
+     - medium
+     - Fixed. A third repair round judges the second round's wires by extraction (commit ``3eeab1b``).
+     - Runs r18 and r19 (*Flow runs*, run record release r18): the third round found the net at 303 fF and buffered
+       it, and both revisions' sign-offs passed their electrical items.
+   * - E6
+     - The ECO's timing repair resized base cells, and its legalization left them free, so a cell that had grown
+       into its neighbour moved to another site, which the frozen check does not allow. In run r18's first attempt
+       two buffers moved one row and flipped.
+     - high
+     - Fixed. Every base cell keeps its site in the ECO's legalization, and a resized cell that overlaps a neighbour
+       gets its old size back and the repair runs again (commit ``655d01f``).
+     - Runs r18 and r19 (run record release r18): both ECOs restored the same three cells and passed the frozen
+       check, 89 instances disturbed and none of the base's cells moved but the 70 that the ECO moves.

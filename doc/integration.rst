@@ -10,9 +10,8 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r16, which built both revisions of the current RTL at commit ``c8c340e`` and is not signed
-off: sign-off found one net at 302.9 fF against 300 fF, which the README's status gives. Those of the signed-off
-release 1.0 are in *Flow runs*, run record r15.
+layout are those of run r18, which built and signed off both revisions of release 1.0.1 (*Flow runs*, run record
+release r18).
 
 
 Ports and pins
@@ -574,7 +573,7 @@ between them, each as one bundle with a four-phase request and acknowledge throu
 constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
 clock groups. Each synchronous port is timed on a single clock, as the port table gives.
 
-Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r16's clock
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r18's clock
 report (``make clock-report`` and ``make clock-report-eco``) on each revision's database with propagated clocks, the
 extracted wires and the 5% late derate. ``clk`` has 7,125 sinks, 14 of them SRAM clock pins, and ``ring_clk`` has 128.
 The ECO revision keeps the base's tree; only the leaf wires to the moved port registers change, and two antenna
@@ -592,33 +591,33 @@ diodes hang on them.
      - ECO skew
    * - ``clk``
      - slow
-     - 1.803 to 2.258 ns
+     - 1.802 to 2.256 ns
      - 0.455 ns
-     - 1.803 to 2.258 ns
+     - 1.806 to 2.261 ns
      - 0.455 ns
    * - ``clk``
      - fast
-     - 0.830 to 1.125 ns
+     - 0.829 to 1.124 ns
      - 0.295 ns
-     - 0.830 to 1.124 ns
+     - 0.831 to 1.126 ns
      - 0.294 ns
    * - ``ring_clk``
      - slow
-     - 0.886 to 0.984 ns
-     - 0.098 ns
-     - 0.886 to 0.984 ns
+     - 0.886 to 0.982 ns
+     - 0.096 ns
+     - 0.887 to 0.984 ns
      - 0.098 ns
    * - ``ring_clk``
      - fast
-     - 0.395 to 0.440 ns
-     - 0.045 ns
-     - 0.395 to 0.440 ns
+     - 0.395 to 0.439 ns
+     - 0.044 ns
+     - 0.395 to 0.439 ns
      - 0.045 ns
    * - ``out_*`` port registers
      - slow
-     - 2.004 to 2.013 ns
+     - 2.002 to 2.011 ns
      - 0.009 ns
-     - 2.024 to 2.068 ns
+     - 2.026 to 2.071 ns
      - 0.045 ns
 
 The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink (the
@@ -721,11 +720,11 @@ These are the block's assumptions until the top gives its own. Setup is checked 
 hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C) corners.
 
-Run r16 meets each revision's budgets in both modes, with a worst setup slack at the slow corner of +0.109 ns in the
-base revision and +0.176 ns in the ECO revision, and a worst hold slack at the fast corner of +0.075 ns and +0.098 ns.
-In run r16's port register checks (``make port-registers`` and ``make port-registers-eco``) the worst ``sym_*`` slack
-at the 4.0 ns budget is 1.370 ns, and the worst ``out_*`` slack is 3.285 ns at the base's 2.9 ns and 2.298 ns at
-the ECO's 3.6 ns.
+Run r18 meets each revision's budgets in both modes, with a worst setup slack at the slow corner of +0.179 ns in the
+base revision and +0.177 ns in the ECO revision, and a worst hold slack at the fast corner of +0.100 ns in both.
+In run r18's port register checks (``make port-registers`` and ``make port-registers-eco``) the worst ``sym_*`` slack
+at the 4.0 ns budget is 1.369 ns in the base and 1.367 ns in the ECO, and the worst ``out_*`` slack is 3.285 ns at
+the base's 2.9 ns and 2.294 ns at the ECO's 3.6 ns.
 
 
 Power
@@ -757,7 +756,7 @@ at least this densely (the *Twill-FDE specification*, section *Power*).
      - 204
 
 The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
-to them is the top's own share. Run r16's static analysis, with ideal supplies at the feed points and the workload's
+to them is the top's own share. Run r18's static analysis, with ideal supplies at the feed points and the workload's
 activity, finds the worst drop below.
 
 .. list-table::
@@ -765,7 +764,7 @@ activity, finds the worst drop below.
    :widths: 20 40 40
 
    * - Rail
-     - Worst static drop, run r16
+     - Worst static drop, run r18
      - Unused of the block's 3%
    * - ``VDD``
      - 1.84 mV, 0.15%
@@ -782,7 +781,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r16's scan flushes (``make scan-flush`` and ``make
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r18's scan flushes (``make scan-flush`` and ``make
 scan-flush-eco``) traced in the final netlist of each revision, through which they shifted a pattern in every chain.
 
 .. list-table::

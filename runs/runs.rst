@@ -48,10 +48,13 @@ r15    sign-off, ECO     +0.155    0.0        0.080       0         0      n/a  
 r15    capture timing    +0.291    n/a        0.090       n/a       n/a    n/a       capture_r15.rst
 r16    sign-off, base    +0.109    0.0        0.075       0         0      n/a       reproduction_r16.rst
 r16    sign-off, ECO     +0.176    0.0        0.098       0         0      n/a       reproduction_r16.rst
+r18    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r18.rst
+r18    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r18.rst
+r19    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r18.rst
+r19    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r18.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r16, for both revisions, both of
-which failed sign-off in that run. It is written by ``make signoff RECORD=1``, which passes ``--record`` to
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r18, for both revisions. It is written by ``make signoff RECORD=1``, which passes ``--record`` to
 ``signoff run``, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
@@ -73,3 +76,6 @@ specifications define (record ``bench_r1.rst``).
 
 Runs r16 and r17 are two clean checkouts of one commit in two folders, built side by side to find and remove what
 made a build depend on its folder (record ``reproduction_r16.rst``). Their databases are equal at every stage.
+
+Runs r18 and r19 are two clean checkouts of one commit in two folders, built side by side for release 1.0.1 (record
+``release_r18.rst``). Their databases are equal at every stage, and both signed off both revisions.
