@@ -110,7 +110,9 @@ ended::
     SIGNOFF PASS twill_fde_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The record check passed all 18 items of each revision. Every figure of run r19's two reports equals run r18's but
-the wall time of the RTL simulation.
+the wall time of the RTL simulation. The own checks of both revisions, the four-state simulation and the views followed in the same
+``make signoff``, and it ended with status 0. ``scripts/compare_builds.py`` after it again gave ``BUILDS MATCH: 0 of 19
+stages differ or are missing``.
 
 ====================================  ==================  ==================  ==================
 figure                                run r16, base       run r18, base       run r18, ECO
