@@ -128,6 +128,15 @@ power                                 151.4 mW            151.4 mW            15
 ECO instances disturbed               83 (r16's ECO)      n/a                 89 of 73,472
 ====================================  ==================  ==================  ==================
 
+Release bars
+------------
+
+Run r18's checkout was then moved to ``6c5e7c0``, whose ``runs/signoff.csv`` equals the one its run had written, and
+``make release JOBS=8`` ran ``signoff run --release`` of both revisions on its build::
+
+    SIGNOFF PASS twill_fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS twill_fde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 
