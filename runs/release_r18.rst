@@ -51,7 +51,7 @@ pending rows, under which nothing failed. On a copy of run r18's repair database
     worst slack min 0.100
 
 The second repair round mended the same five endpoints with other cells, one of which again did not fit, and the
-third found no violation. The test stopped before routing, since both runs rebuilt the ECO with the fix.
+third found no violation. The test was stopped in detailed routing, since both runs rebuilt the ECO with the fix.
 
 Second attempt at 3f9b834
 -------------------------
@@ -87,7 +87,9 @@ resized cells as the test, and their antenna repair inserted eight diodes and mo
     BUILDS MATCH: 0 of 19 stages differ or are missing
 
 Every database is equal byte for byte, the global route stage's included, whose pin access had stored its data in
-another order in runs r16 and r17. The two GDS differ only in the dates that each write stamps.
+another order in runs r16 and r17. The two GDS differ only in the dates that each write stamps. The stock finishing
+step merges the base's GDS again on every call of ``make signoff``, even with its database up to date, so the GDS
+are compared without their dates.
 
 Run r18's sign-offs, with ``--record``::
 
@@ -103,16 +105,16 @@ disturbed 89 of 73,472 instances: 13 added (eight diodes and five tie cells), si
 diodes hang on ``port_clock_leaf_1``, as in run r16.
 
 Commit ``6c5e7c0`` adds run r18's figures to ``runs/signoff.csv``. Run r19's checkout was moved to it, and
-``make signoff JOBS=8`` found every stage up to date and ran both sign-offs against those figures after r18's had
+``make signoff JOBS=8`` found every database up to date and ran both sign-offs against those figures after r18's had
 ended::
 
     SIGNOFF PASS twill_fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS twill_fde_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The record check passed all 18 items of each revision. Every figure of run r19's two reports equals run r18's but
-the wall time of the RTL simulation. The own checks of both revisions, the four-state simulation and the views followed in the same
-``make signoff``, and it ended with status 0. ``scripts/compare_builds.py`` after it again gave ``BUILDS MATCH: 0 of 19
-stages differ or are missing``.
+the wall time of the RTL simulation. The own checks of both revisions, the four-state simulation and the views
+followed in the same ``make signoff``, and it ended with status 0. ``scripts/compare_builds.py`` after it again gave
+``BUILDS MATCH: 0 of 19 stages differ or are missing``.
 
 ====================================  ==================  ==================  ==================
 figure                                run r16, base       run r18, base       run r18, ECO
