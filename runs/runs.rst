@@ -52,10 +52,13 @@ r18    sign-off, base    +0.179    0.0        0.100       0         0      n/a  
 r18    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r18.rst
 r19    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r18.rst
 r19    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r18.rst
+r20    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r20.rst
+r20    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r20.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r18, for both revisions. It is written by ``make signoff RECORD=1``, which passes ``--record`` to
-``signoff run``, and later full runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r18, for both revisions; run r20
+wrote the same figures again. It is written by ``make signoff RECORD=1``, which passes ``--record`` to ``signoff run``,
+and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
 
@@ -79,3 +82,6 @@ made a build depend on its folder (record ``reproduction_r16.rst``). Their datab
 
 Runs r18 and r19 are two clean checkouts of one commit in two folders, built side by side for release 1.0.1 (record
 ``release_r18.rst``). Their databases are equal at every stage, and both signed off both revisions.
+
+Runs r20 and r21 are single ``make signoff`` runs from clean checkouts of release 1.0.1 in two folders (record
+``release_r20.rst``). Run r20's build is equal at every stage to run r18's.
