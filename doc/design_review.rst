@@ -374,8 +374,8 @@ These cases were found when release 1.0 was built again from a clean checkout in
      - Runs r16 and r17 (*Flow runs*, run record reproduction r16): two clean checkouts in two folders gave equal
        databases at every stage, compared by ``scripts/compare_builds.py``. Runs r18 and r19 (run record release
        r18): the same for release 1.0.1, with both GDS equal but their dates, and both runs signed off both
-       revisions. Run r20 (run record release r20): a single ``make signoff`` from a clean checkout of release 1.0.1
-       built run r18's layout again and signed off both revisions.
+       revisions. Runs r20 and r21 (run record release r20): single ``make signoff`` runs from clean checkouts of
+       release 1.0.1 in two folders built run r18's layout again and signed off both revisions.
    * - E2
      - The reset exceptions covered every pin the reset reaches, the antenna diodes on the reset nets among them, so
        the count of excepted endpoints followed the layout.
@@ -394,8 +394,8 @@ These cases were found when release 1.0 was built again from a clean checkout in
        passed but the ECO's port register check, which took two antenna diodes on a port register's clock leaf for
        other loads; after commit ``bb2db57`` it passes on r16's ECO database. Each ECO check failed on its bad input.
        Run r18 (run record release r18): ``clk`` 1.806 to 2.261 ns with 0.455 ns of skew at the slow corner, the
-       ``out_*`` registers at 2.026 to 2.071 ns, and every check of both revisions passed, as again in run r20
-       (run record release r20).
+       ``out_*`` registers at 2.026 to 2.071 ns, and every check of both revisions passed, as again in runs r20
+       and r21 (run record release r20).
    * - E4
      - The ECO's move can leave an antenna violation on a port register's clock leaf. The repair step held every clock
        net with dont_touch through routing, and repair_antennas stops on a held net (ODB-0373), which ended the

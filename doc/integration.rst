@@ -11,7 +11,8 @@ output bus to the southern third of the east edge and tightens two budgets, the 
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
 layout are those of run r18, which built and signed off both revisions of release 1.0.1 (*Flow runs*, run record
-release r18).
+release r18). Runs r20 and r21 built the same layout again from clean checkouts of the release in single runs, with
+the same figures (run record release r20).
 
 
 Ports and pins

@@ -54,6 +54,8 @@ r19    sign-off, base    +0.179    0.0        0.100       0         0      n/a  
 r19    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r18.rst
 r20    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r20.rst
 r20    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r20.rst
+r21    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r20.rst
+r21    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r20.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r18, for both revisions; run r20
@@ -84,4 +86,5 @@ Runs r18 and r19 are two clean checkouts of one commit in two folders, built sid
 ``release_r18.rst``). Their databases are equal at every stage, and both signed off both revisions.
 
 Runs r20 and r21 are single ``make signoff`` runs from clean checkouts of release 1.0.1 in two folders (record
-``release_r20.rst``). Run r20's build is equal at every stage to run r18's.
+``release_r20.rst``). Their builds are equal at every stage to each other and to run r18's, and both signed off both
+revisions.
