@@ -111,7 +111,13 @@ lines as run r18's, figures included, but the order in which the checks ended an
 Release bars
 ------------
 
-``make release`` had not run on run r20's build when this record was written.
+After run r21's sign-off had ended, ``make release JOBS=8`` ran ``signoff run --release`` of both revisions on run
+r20's build, in its unchanged checkout of ``6c5e7c0``, in 25 minutes, and ended with status 0::
+
+    SIGNOFF PASS twill_fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS twill_fde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its rtl checks left 6 of 25,195 compare points on random cycles in both revisions.
 
 Figures
 -------
