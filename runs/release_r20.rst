@@ -149,4 +149,13 @@ sign-off DRC alone took 64 minutes. Their sign-offs did not overlap.
 
 The cause of the weaker rtl comparison in run r21's base sign-off was not found. Both inputs of the comparison, the
 RTL and the synthesized netlist, are equal to run r20's, and the verdict is PASS in both, but in run r21 828 compare
-points rest on random cycles rather than on a proof. It was not run again.
+points rested on random cycles rather than on a proof. After ``make release`` had ended, the check alone was run again
+on run r21's build, in its own output folder::
+
+    signoff run signoff/twill_fde.toml --only rtl -j 4 --out build/signoff/rtl_again
+    PASS  rtl          7 of 7 items passed, 366 s
+            note: not a full proof: 6 of 25195 compare points rest on 20000 random cycles
+
+So the check matched the same inputs differently in two runs; the full sign-off of run r21 shared the machine with
+run r20's ECO stage and own checks, and the rerun ran with a CI run beside it. Which of the check's steps varies was
+not examined.
