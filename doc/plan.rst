@@ -611,8 +611,8 @@ mean by estimate, which is 0.15 ns below it as extracted, inside sign-off's wind
 the 2.1 ns that the ECO's output budget allows. The SRAM clock pins aim 0.1 ns, and at most 0.18 ns, before the
 registers' mean.
 
-The repair stage after routing runs twice, the second round on the first round's result, so that every net which the
-first round laid again is timed by its extracted wires. An input port net that the repair changes gets a buffer
+The repair stage after routing runs three rounds, each on the previous round's result, so that every net which the
+previous round laid again is timed by its extracted wires. An input port net that the repair changes gets a buffer
 beside its pin, because a port net has no driver whose diffusion drains the charge its wires collect.
 
 ``ring_clk`` drives a small tree for the ring, which sits in the engine band below the pin gap.

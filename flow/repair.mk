@@ -13,9 +13,7 @@ repair: final
 $(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl $(CURDIR)/repair.mk
 	$(MAKE) --no-print-directory do-repair
 
-# The extraction takes a session of its own, as it leaves wires that the router refuses. Each later round reads the
-# round before, so that the nets it laid again are judged by their extracted wires. A third round was added after
-# run r16, whose second round laid a net again that sign-off then read at 302.9 fF against 300.
+# The extraction takes a session of its own, as it leaves wires that the router refuses.
 do-repair:
 	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=extract \
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_extract

@@ -1,8 +1,8 @@
 # Repair after routing: the finished database is timed with its extracted wires at every corner, the last slack,
 # slew and capacitance misses are mended in place, and only the nets that changed are routed again. The clock tree
-# is left as the tree stage built it. make runs the stage twice, the second round on the first round's result, so
-# that every net the first round's router laid again is judged by its extracted wires. That includes nets the
-# repair did not change: in run r12 one went around the middle SRAM row, from 211 to 262 fF.
+# is left as the tree stage built it. make runs the stage three times, each round on the previous round's result, so
+# that every net the previous round's router laid again is judged by its extracted wires, nets the repair did not
+# change among them.
 set source $::env(REPAIR_SOURCE)
 set round $::env(REPAIR_ROUND)
 set results $::env(RESULTS_DIR)

@@ -123,7 +123,8 @@ module twill_config_core (
 
     // tap reset event
     // The tap unit samples the pending request at the start of each update stream, so a request taken in the
-    // middle of a stream runs in the next one.
+    // middle of a stream runs in the next one. A bundle with the request low withdraws it, since the ring drops a
+    // request only after done or at a ring reset.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             tap_reset_pending <= 1'b0;
@@ -132,12 +133,12 @@ module twill_config_core (
             if (tap_reset_pending && tap_reset_done) begin
                 tap_reset_pending <= 1'b0;
                 tap_reset_acknowledged <= 1'b1;
-            end else begin
-                if (config_valid && config_tap_reset_request && !tap_reset_acknowledged) begin
-                    tap_reset_pending <= 1'b1;
-                end
-                if (config_valid && !config_tap_reset_request) begin
+            end else if (config_valid) begin
+                if (!config_tap_reset_request) begin
+                    tap_reset_pending <= 1'b0;
                     tap_reset_acknowledged <= 1'b0;
+                end else if (!tap_reset_acknowledged) begin
+                    tap_reset_pending <= 1'b1;
                 end
             end
         end

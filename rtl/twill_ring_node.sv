@@ -80,16 +80,20 @@ module twill_ring_node (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             out_valid <= 1'b0;
-            out_data <= 8'd0;
         end else begin
             out_valid <= accept;
-            if (hop_byte) begin
-                out_data <= in_data_pin - 8'd1;
-            end else if (read_strobe) begin
-                out_data <= read_data;
-            end else begin
-                out_data <= in_data_pin;
-            end
+        end
+    end
+
+    // The data register has no reset. A clear at the assertion of reset_n would change the byte between edges,
+    // while the next node may still take it with the valid high.
+    always_ff @(posedge clk) begin
+        if (hop_byte) begin
+            out_data <= in_data_pin - 8'd1;
+        end else if (read_strobe) begin
+            out_data <= read_data;
+        end else begin
+            out_data <= in_data_pin;
         end
     end
 

@@ -77,8 +77,9 @@ module twill_tap_update #(
   // tap reset request
   // The request is taken when an update stream starts, so a request raised during a period
   // runs in that period's update window. A request that has started a stream is not taken
-  // again until it has been withdrawn, because it stays high for some time after
-  // tap_reset_done while the answer crosses to the ring.
+  // again until it has been withdrawn. The stream answers with tap_reset_done only while the
+  // request it took stays pending: once a ring reset has withdrawn it, a new request raised
+  // during the stream waits for a stream of its own.
   logic reset_sampled;
   logic reset_taken;
 
@@ -96,6 +97,16 @@ module twill_tap_update #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_requested <= 1'b0;
+    end else if (start) begin
+      reset_requested <= reset_sampled;
+    end else if (!tap_reset_pending) begin
+      reset_requested <= 1'b0;
+    end
+  end
+
   // The stream starts a cycle ahead of the first slot request. The update of block 0 is held, and so is the one of
   // a block whose Z was formed with taps that an initialisation has replaced since.
   assign start = running && phase == 10'd246 && (b_enable || init_taps);
@@ -106,7 +117,6 @@ module twill_tap_update #(
       read_mode <= 1'b0;
       write_mode <= 1'b0;
       init_mode <= 1'b0;
-      reset_requested <= 1'b0;
       bank <= 1'b0;
       shift_ff <= 4'd0;
       shift_fb <= 4'd0;
@@ -120,7 +130,6 @@ module twill_tap_update #(
       read_mode <= !(init_taps || reset_sampled || hold_next || kept_freeze);
       write_mode <= init_taps || reset_sampled || !(hold_next || kept_freeze);
       init_mode <= init_taps || reset_sampled;
-      reset_requested <= reset_sampled;
       bank <= ~parity;
       shift_ff <= kept_step_ff;
       shift_fb <= kept_step_fb;
