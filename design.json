@@ -76,6 +76,7 @@
       "+test=crossing +case=multipath",
       "+test=reset_core +case=multipath",
       "+test=reset_ring +case=qam4",
+      "+test=ring_events +case=multipath",
       "+test=reset_min +seed=1 +case=identity",
       "+test=reset_min +seed=2 +case=qam4",
       "+test=reset_sweep +case=identity"

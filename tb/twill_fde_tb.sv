@@ -1597,6 +1597,75 @@ module twill_fde_tb;
     finish_pass();
   endtask
 
+  // Event requests that a ring reset discards, and the forwarded byte at the assertion of ring_rst_n
+  task automatic test_ring_events();
+    int blocks;
+    int frame;
+    int cursor;
+    period_config_t settings;
+    blocks = 12;
+    settings = base_config();
+    cursor = (settings.cursor + 3) % 32;
+    power_up(8, 4);
+    configure(settings);
+    plan_base(blocks);
+
+    // the request of period 4 is never performed; the one of period 8 runs there and the later one in period 9
+    schedule_constant(blocks, settings);
+    schedule[8 + 1].tap_reset = 1'b1;
+    for (int p = 9; p <= blocks; p++) schedule[p + 1].cursor = cursor;
+    schedule[9 + 1].tap_reset = 1'b1;
+    start_episode(next_t0(), blocks, 1'b0);
+
+    // ring_rst_n falls 30 ns into the cycle of a forwarded data byte; only ring_out_valid may change before the edge
+    wait_core(period_start(1));
+    ring_send(8'd1, 8'h82, 8'h02, FRAME_MUST_FORWARD, frame);
+    @(posedge ring_clk);
+    #30.0;
+    if (ring_cycle != frame_start[frame] + RING_FORWARD + 2 || ring_out_valid !== 1'b1 || ring_out_data !== 8'h02) begin
+      fail("the forwarded data byte is not on ring_out before the ring reset");
+    end
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1'b1;
+    ring_abort_frames();
+    #1.0;
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid stays high after ring_rst_n falls");
+    if (ring_out_data !== 8'h02) fail($sformatf("ring_out_data changes from 02 to %h as ring_rst_n falls", ring_out_data));
+    #8.0;
+    if (ring_out_data !== 8'h02) fail($sformatf("ring_out_data changes from 02 to %h before the next edge", ring_out_data));
+    repeat (2) @(posedge ring_clk);
+    ring_reset_release();
+    idle_ring(2);
+    poll_status(8'h08, 8'h08, 40, "reload after a ring reset");
+    expect_config_registers(settings, "reload after a ring reset at a forwarded byte");
+
+    // a tap reset written in phase 273 and discarded by a ring reset about 1 us later
+    wait_core(period_start(4) + 273);
+    register_write(ADDRESS_CONTROL, 8'h02);
+    wait_core(period_start(4) + 410);
+    ring_reset(3);
+    poll_status(8'h08, 8'h08, 40, "reload after a ring reset");
+    expect_register(ADDRESS_CONTROL, 8'h00, "tap_reset discarded by a ring reset");
+
+    // A tap reset taken in phase 246, a ring reset in phase 250, and a new cursor and tap reset after the reload
+    // window. The new request reaches the core while the first stream still writes.
+    wait_core(period_start(8));
+    register_write(ADDRESS_CONTROL, 8'h02);
+    wait_core(period_start(8) + 250);
+    ring_reset(3);
+    idle_ring(13);
+    register_write(ADDRESS_CURSOR, 8'(cursor));
+    register_write(ADDRESS_CONTROL, 8'h02);
+    if (core_cycle > period_start(8) + 555 - 70) fail("the second tap_reset was written too late to meet the first stream");
+    wait_core(period_start(9) + 100);
+    expect_register(ADDRESS_CONTROL, 8'h02, "tap_reset written during a stream that began before a ring reset");
+    wait_core(period_start(10));
+    poll_control_idle(40, "tap_reset written after a ring reset");
+
+    wait_blocks_out(blocks);
+    finish_pass();
+  endtask
+
   function automatic period_config_t random_config();
     period_config_t value;
     value = reset_config();
@@ -1777,6 +1846,7 @@ module twill_fde_tb;
       "crossing": test_crossing();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
+      "ring_events": test_ring_events();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
       default: fail({"unknown test ", test_name});
