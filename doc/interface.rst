@@ -148,7 +148,8 @@ Block p's outputs are its symbols in order, one per cycle. The output for slot 1
 ports in cycle t0 + 1767 + 896p + i with ``out_valid`` high, and ``out_valid`` is low in the other 768 cycles of each
 period, so slot 0's output is the first after a core reset. The interval from a block's last symbol to its last output
 is the same for every block and is derived in the *Twill-FDE specification*, section *Sizes and margins*. With cursor d
-= 0, an ideal channel and the initial taps, ``out_soft`` equals the received symbol of the same slot.
+= 0, an ideal channel and the initial taps, ``out_soft`` equals the received symbol of the same slot up to the
+rounding of the two passes.
 
 ``out_soft_*`` is the soft symbol and ``out_dec_*`` the index i of the decision for the order in force, computed as the
 *Twill-FDE specification*, section *Slicer and MSE*, gives. Bit-exact values for test inputs come from the reference
@@ -199,7 +200,7 @@ unused addresses return 0. The values in brackets are the ring reset values.
    * - 0x02
      - ORDER
      - R/W
-     - [2:0] q, 2^q points per axis [5]. The core uses 1 for 0 and 5 for 6 or 7.
+     - [2:0] q, 2^q points per axis [5]. The core uses 1 for 0 and 5 for 6 or 7, and a reload returns the value used.
    * - 0x03
      - STEP_FF
      - R/W
@@ -296,9 +297,9 @@ never reaches the next node, and the earliest accepted frame begins at the fourt
    * - core alone
      - The outputs stop and resume as the section *Output bus* gives, from the next first strobe. The ring forwards and
        answers throughout. The sticky flags and the MSE read 0 once the first status bundle after the release has
-       crossed. STATUS bit 2 reads 1 once the core has taken a valid configuration. A valid ring configuration is
-       applied from the first block, and a pending tap reset completes with the initialisation that follows every
-       core reset.
+       crossed, within 0.8 us after ``rst_n`` rises. STATUS bit 2 reads 1 once the core has taken a valid configuration.
+       A valid ring configuration is applied from the first block, and a pending tap reset completes with the
+       initialisation that follows every core reset.
    * - ring alone
      - The output bus is unaffected and the core keeps its configuration. The registers read their reset values and
        STATUS and MSE read 0 until the first status bundle arrives, within the reload window. It reloads the
@@ -352,7 +353,9 @@ Where requests meet
    * - ring reset less than one period after a configuration write that the core has taken
      - the write can be lost, because the registers reload the configuration active in the core
    * - tap reset or clear_status pending at a ring reset
-     - discarded, and an event the core has already performed stays done
+     - discarded, and an event the core has already performed stays done. The core can still take a discarded tap
+       reset while ``ring_rst_n`` is low and until the first configuration bundle after the release reaches it,
+       within the reload window
    * - clear_status taken in the ``clk`` cycle of a new sticky flag event
      - the flag is set afterwards
    * - MSE_LOW read at the ``ring_clk`` edge that receives a status bundle

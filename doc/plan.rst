@@ -11,7 +11,7 @@ leave as 128 consecutive outputs per block towards the LDPC demapper. A byte-wid
 ``ring_clk`` carries the configuration and the status.
 
 The engine's word width is the parameter ``ENGINE_WIDTH``, written W where it sets a width below, 14 by default and
-legal from 13 to 16. It moves area and precision but no cycle of the schedule.
+legal from 14 to 16. It moves area and precision but no cycle of the schedule.
 
 What is seen at the ports and in the registers is specified in the *Twill-FDE interface specification*. This document
 gives the arithmetic, the schedule, the resets, the clocking, the floorplan, the power grid and the test structure.
@@ -130,11 +130,12 @@ reads of X_(m-2) and B(m)'s writes of X_m, words 128 to 255 hold the reorder buf
 
 Every macro sits behind its wrapper. A wrapper drives MEN with the enable, WEN with enable and write, REN with enable
 and not write, ties ``A_DLY`` and ``B_DLY`` high and the BIST pins low, and passes the bit mask through (a mask bit of 1
-writes the bit). On a 2P macro port A writes and port B reads. Every macro input comes from a flop, and every read data
-output goes straight into a flop placed at the macro's pin edge. The address of a read is valid in cycle x, the macro
-samples it at the end of cycle x, and the registered data is valid in cycle x + 2. A write in cycle x is seen by a read
-addressed in cycle x + 1. A single-port macro takes one access per cycle and a 2P macro one per port per cycle, and
-every unit asserts this on each port it drives.
+writes the bit). On a 2P macro port A writes and port B reads. Every macro input comes from a flop or a constant, the
+two spectrum banks' enable, write, address and data through a multiplexer between the tap unit's and the output stage's
+flops, and every read data output goes straight into a flop placed at the macro's pin edge. The address of a read is
+valid in cycle x, the macro samples it at the end of cycle x, and the registered data is valid in cycle x + 2. A write
+in cycle x is seen by a read addressed in cycle x + 1. A single-port macro takes one access per cycle and a 2P macro one
+per port per cycle, and every unit asserts this on each port it drives.
 
 
 Arithmetic
@@ -150,7 +151,7 @@ The twiddles are round(16384 cos(2 pi e/256)) and round(16384 sin(2 pi e/256)), 
 cos(2 pi e/256) - j sin(2 pi e/256).
 
 sat_N(x) clamps x to [-2^(N-1), 2^(N-1) - 1]. rnd(x, s) = (x + 2^(s-1)) >>> s, an arithmetic shift that rounds half up,
-for s of at least 1. Negation in a conjugate or in a multiplication by -j saturates: neg(x) = sat_W(-x).
+for s of at least 1. Negation in the engine's conjugates and in a multiplication by -j saturates: neg(x) = sat_W(-x).
 
 Transform engine
 ~~~~~~~~~~~~~~~~
@@ -207,13 +208,13 @@ for each bin k:
 * new B_k = sat_16(B_k + rnd(conj(X_(m-1)) E, S_b)) with S_b = 8 + step_fb.
 
 W_k and B_k on the right are the taps in memory, which C(m + 1) has used, and C(m + 2) is the first pass to use the
-result. The complex products are exact and each part is rounded on its own. The stream writes nothing when block m is
-frozen, for block 0, whose X_(m-1) is forced to zero (first-block hold), and for a block whose period ran a tap
-initialisation, since its Z was formed with the discarded taps. The two blocks after an initialisation therefore use
-the initial taps. The stream writes the initial taps instead of the update in period -1 and whenever a tap reset is
-taken. These are B_k = 0 and W_k = (round(8192 cos theta), -round(8192 sin theta)) with theta = 2 pi k d / 256, d
-being the cursor delay, which places the main cursor at output d. The initialisation reads nothing and has priority
-over freeze and the holds.
+result. The complex products, their conjugates included, are exact and each part is rounded on its own. The stream
+writes nothing when block m is frozen, for block 0, whose X_(m-1) is forced to zero (first-block hold), and for a block
+whose period ran a tap initialisation, since its Z was formed with the discarded taps. The two blocks after an
+initialisation therefore use the initial taps. The stream writes the initial taps instead of the update in period -1 and
+whenever a tap reset is taken. These are B_k = 0 and W_k = (round(8192 cos theta), -round(8192 sin theta)) with theta =
+2 pi k d / 256, d being the cursor delay, which places the main cursor at output d. The initialisation reads nothing and
+has priority over freeze and the holds.
 
 Slicer and MSE
 ~~~~~~~~~~~~~~
@@ -551,7 +552,10 @@ A ring reset alone returns the registers to their reset values, clears ``ring_co
 MSE holding register, and clears the ring's side of both crossings. The core keeps running with its configuration,
 because it takes configuration bundles only while they carry ``ring_config_valid`` = 1. When ``core_config_valid`` is
 set, the first status bundle after the release reloads the ring registers from the core's active configuration, so a
-read returns what is in force. Both resets together leave both sides at the reset values until the host writes.
+read returns what is in force. The first configuration bundle after the release carries no event request, so the core
+withdraws a tap reset that it has not yet taken. A stream that has already taken it still writes the initial taps but
+answers no request, since a stream answers only the request that stayed pending from its start. Both resets together
+leave both sides at the reset values until the host writes.
 
 The bundle registers of both crossings have no reset and load only while their request and the synchronized acknowledge
 are both low, so a reset on one side never changes a bundle that the other side is capturing. Each reset clears only its
