@@ -8,7 +8,7 @@ run that covers it, with its outcome. A test or run marked *planned* does not ex
 runs.
 
 Bench runs are named by their arguments and are the runs of the *Twill-FDE specification*, section *Verification*.
-All eleven pass on the revised RTL in the sign-off bench step, and the RTL's assertions (one access per cycle on each
+All twelve pass on the current RTL in the sign-off bench step, and the RTL's assertions (one access per cycle on each
 single-port macro and each port of a 2P macro, at most one valid engine input per cycle, every two-bin spectrum word
 written before it is read, and the update's last read of R before pass A rewrites its bank) are on in every one of them
 from the first reset. The cycle model of every memory access, the reference model's schedule report, is run with

@@ -854,7 +854,7 @@ snapshot with its own reference, which must agree with the case's vectors wherev
 configuration. The RTL's assertions are on from the first reset in every run, and a failing assertion stops the run.
 
 The sign-off bench step (``signoff run signoff/twill_fde.toml --only lock,design,bench``) builds the bench with
-Verilator and runs the eleven runs below, named by their arguments. All eleven pass on the current RTL.
+Verilator and runs the twelve runs below, named by their arguments. All twelve pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +901,13 @@ Verilator and runs the eleven runs below, named by their arguments. All eleven p
      - ring reset alone in mid-traffic, released in each byte of a frame and in the idle cycle after it, a frame in
        the first cycle after it, the minimum length at every cycle of a status transfer, and the reload each time
      - 1,792 in 14 blocks
+   * - ``+test=ring_events +case=multipath``
+     - ``ring_rst_n`` falling 30 ns into the cycle of a forwarded data byte, which must stay on ``ring_out_data``
+       until the next edge; a tap reset written in phase 273 of period 4 and discarded by a ring reset 1 us later,
+       which must never be performed; and a tap reset taken in period 8, a ring reset in phase 250 and a new cursor
+       and tap reset written after the reload window, which must run in period 9 with the new cursor while
+       CONTROL[1] reads 1
+     - 1,536 in 12 blocks
    * - ``+test=reset_min +seed=1 +case=identity``
      - both resets at their minimum from power-up, then minimum resets alone and together at random points under
        traffic with jittered and missing strobes, with the MSE snapshots after the core reset alone and after both
