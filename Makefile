@@ -98,12 +98,17 @@ scan-flush-eco-break:
 clock-report-eco:
 	CHECK_DB=$(ECO_DB) CHECK_REVISION=eco openroad -no_splash -exit scripts/clock_report.tcl
 
-# the clock report must fail on a database without a clock tree
+# The clock report must fail on a database without a clock tree, and on the ECO's database held to an out_* register
+# limit that its slow corner misses.
 clock-report-eco-break:
 	mkdir -p $(BREAK_DIR)
 	! CHECK_DB=$(PLACE_DB) CHECK_REVISION=eco CHECK_DIR=$(BREAK_DIR) \
 	  openroad -no_splash -exit scripts/clock_report.tcl > $(BREAK_DIR)/clock_report.log 2>&1
 	grep -c "clock checks need a database with a clock tree" $(BREAK_DIR)/clock_report.log
+	! CHECK_DB=$(ECO_DB) CHECK_REVISION=eco CHECK_DIR=$(BREAK_DIR) CHECK_PORT_INSERTION_LIMIT=1.5 \
+	  openroad -no_splash -exit scripts/clock_report.tcl > $(BREAK_DIR)/clock_report_limit.log 2>&1
+	grep -E "^out_ports|corner:" $(BREAK_DIR)/clock_report_limit.log
+	grep -q "^out_ports .* FAIL (limit 1.5 ns)" $(BREAK_DIR)/clock_report_limit.log
 
 port-registers-eco:
 	mkdir -p $(ECO_CHECK_DIR)

@@ -28,6 +28,14 @@ if {[info exists ::env(CHECK_DIR)]} {
 set clk_insertion_limit 2.7
 set clk_skew_limit 0.6
 set port_insertion_limit 2.1
+# CHECK_PORT_INSERTION_LIMIT replaces the out_* register limit, for the run that must fail on a limit the layout misses
+if {[info exists ::env(CHECK_PORT_INSERTION_LIMIT)]} {
+  set port_insertion_limit $::env(CHECK_PORT_INSERTION_LIMIT)
+  if {![string is double -strict $port_insertion_limit]} {
+    puts "CLOCK REPORT FAIL port register limit $port_insertion_limit is no number"
+    exit 1
+  }
+}
 
 # parent: one child session for each corner, then the verdict
 if {![info exists ::env(CLOCK_CORNER)]} {
@@ -159,14 +167,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  # the extractor keeps its results in the database: the timer takes them through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source $root/scripts/corner_parasitics.tcl
   file mkdir $checks
-  set extracted $checks/[file rootname [file tail $database]]_$corner.spef
-  write_spef $extracted
-  read_spef $extracted
-  set parasitics "extraction with the platform's rules"
+  set parasitics [read_corner_parasitics $corner $checks/[file rootname [file tail $database]]_$corner.spef]
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

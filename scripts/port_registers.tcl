@@ -255,18 +255,13 @@ foreach pin [pins_of [get_nets clk]] {
 set ::SIGNOFF_MODE func
 read_sdc $root/[dict get $revisions $revision constraints]
 if {$routed} {
-  # the extractor keeps its results in the database: the timer takes them through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source $root/scripts/corner_parasitics.tcl
   set checks $root/[dict get $revisions $revision checks]
   if {[info exists ::env(CHECK_DIR)]} {
     set checks [file normalize $::env(CHECK_DIR)]
   }
   file mkdir $checks
-  set extracted $checks/[file rootname [file tail $database]]_slow.spef
-  write_spef $extracted
-  read_spef $extracted
-  set parasitics "extraction with the platform's rules"
+  set parasitics [read_corner_parasitics slow $checks/[file rootname [file tail $database]]_slow.spef]
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
