@@ -53,6 +53,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # clock tree: the kit's fanout limit of 8 binds the leaves, and a buffer every 300 um keeps the long branches short
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+# The first branch points of the gate and SRAM tree fall on the middle SRAM row, and the builder's obstruction-aware
+# mode can move one a millimetre away to a spot at equal wire length from the root (run r22). The points stay, and
+# detailed placement moves their buffers just off the strip.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -112,17 +112,33 @@ proc build_port_branch {tap registers leaf_size spacing} {
     lappend insts [place_buffer $master "port_clock_repeater_$index" $net $next $location]
     set net $next
   }
-  set root [odb::dbNet_create $block "port_clock_root"]
-  lappend nets $root
-  lappend insts [place_buffer $master "port_clock_root_buffer" $net $root [list $root_x $root_y]]
+  # The 200 um cut can leave more leaves than the fanout limit: then two root buffers share them, each at its half.
+  set groups [location_groups $items $leaf_size]
+  set halves [list $groups]
+  if {[llength $groups] > $leaf_size} {
+    set middle [expr {[llength $groups] / 2}]
+    set halves [list [lrange $groups 0 [expr {$middle - 1}]] [lrange $groups $middle end]]
+  }
   set index 0
-  foreach group [location_groups $items $leaf_size] {
-    incr index
-    set leaf [odb::dbNet_create $block "port_clock_leaf_$index"]
-    lappend nets $leaf
-    lappend insts [place_buffer $master "port_clock_leaf_buffer_$index" $root $leaf [group_centre $group]]
-    foreach item $group {
-      [[lindex $item 2] findITerm CLK] connect $leaf
+  set half_index 0
+  foreach half $halves {
+    incr half_index
+    set suffix [expr {$half_index == 1 ? "" : "_$half_index"}]
+    set location [list $root_x $root_y]
+    if {[llength $halves] > 1} {
+      set location [group_centre [concat {*}$half]]
+    }
+    set root [odb::dbNet_create $block "port_clock_root$suffix"]
+    lappend nets $root
+    lappend insts [place_buffer $master "port_clock_root_buffer$suffix" $net $root $location]
+    foreach group $half {
+      incr index
+      set leaf [odb::dbNet_create $block "port_clock_leaf_$index"]
+      lappend nets $leaf
+      lappend insts [place_buffer $master "port_clock_leaf_buffer_$index" $root $leaf [group_centre $group]]
+      foreach item $group {
+        [[lindex $item 2] findITerm CLK] connect $leaf
+      }
     }
   }
   return [list $insts $nets $repeaters]
