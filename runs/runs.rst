@@ -56,11 +56,16 @@ r20    sign-off, base    +0.179    0.0        0.100       0         0      n/a  
 r20    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r20.rst
 r21    sign-off, base    +0.179    0.0        0.100       0         0      n/a       release_r20.rst
 r21    sign-off, ECO     +0.177    0.0        0.100       0         0      n/a       release_r20.rst
+r22    clock tree        n/a       n/a        n/a         n/a       n/a    n/a       cts_r22.rst
+r22    global route      -0.02     -0.14      n/a         0         n/a    n/a       signoff_r22.rst
+r22    detailed route    n/a       n/a        n/a         0         0 (r)  n/a       signoff_r22.rst
+r22    repair 3          +0.142    0.0        0.100       0         n/a    n/a       signoff_r22.rst
+r22    sign-off, base    +0.119    0.0        0.100       0         0      n/a       signoff_r22.rst
+r22    sign-off, ECO     +0.131    0.0        0.100       0         0      n/a       signoff_r22.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r18, for both revisions; run r20
-wrote the same figures again. It is written by ``make signoff RECORD=1``, which passes ``--record`` to ``signoff run``,
-and later full runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r22, for both revisions. It is written
+by ``signoff run --record``, which ``make signoff RECORD=1`` passes, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
 
@@ -88,3 +93,8 @@ Runs r18 and r19 are two clean checkouts of one commit in two folders, built sid
 Runs r20 and r21 are single ``make signoff`` runs from clean checkouts of release 1.0.1 in two folders (record
 ``release_r20.rst``). Their builds are equal at every stage to each other and to run r18's, and both signed off both
 revisions.
+
+Run r22 built both revisions of the mended RTL from synthesis (record ``signoff_r22.rst``). Sign-off failed one
+fanout item in each, and its clock tree misses the specification's insertion, skew and port register targets. Clock
+tree r22 is a study of that tree at the tree stage on the placements of runs r20 and r22, with one trial route
+(record ``cts_r22.rst``).
