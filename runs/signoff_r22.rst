@@ -109,6 +109,19 @@ ECO instances disturbed            n/a                 n/a                 89 of
 Run r20's clock figures were timed on the nominal extraction as written, run r22's with the slow corner's
 parasitics.
 
+``scripts/capture_timing.tcl`` timed run r22's base database in func and in a capture cycle at both corners, on the
+SPEF files that the clock report wrote. Capture equals func at both, and shift times every endpoint that moves as
+capture does::
+
+    > capture  worst setup   0.119 ns  worst hold   0.181 ns  endpoints 16652
+    > 847 endpoints change slack from func to capture
+    > 847 endpoints of the table have the same slack in shift as in capture, 0 differ
+    CAPTURE PASS shift times every moved endpoint as capture does
+
+The fast corner gives +3.035 and +0.100 ns and the same verdict. The 847 endpoints are 843 reset pins that the
+synchronizers' bypass clears directly in test mode and 4 bypass multiplexer inputs; release 1.0.1's layout has 851
+such reset pins, and the 8 fewer are the ring node's data register, which lost its reset.
+
 What failed or went unchecked
 -----------------------------
 
