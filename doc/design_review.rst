@@ -421,3 +421,57 @@ These cases were found when release 1.0 was built again from a clean checkout in
        gets its old size back and the repair runs again (commit ``655d01f``).
      - Runs r18 and r19 (run record release r18): both ECOs restored the same three cells and passed the frozen
        check, 89 instances disturbed and none of the base's cells moved but the 70 that the ECO moves.
+
+
+Review after release 1.0.1
+--------------------------
+
+These cases were found in the RTL and in the project's own checks after release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - F1
+     - A tap reset pending in the core when a ring reset withdrew it stayed pending, since only ``tap_reset_done``
+       cleared it, and the next phase 246 performed it: blocks 6 and 7 of the failing case lost their adapted taps.
+     - high
+     - Fixed. A configuration bundle with the request low withdraws a pending tap reset (commit ``5ea0c69``).
+     - Bench run ``+test=ring_events``: fails at block 6's outputs on the RTL of release 1.0.1 with only F3 mended,
+       passes on ``5ea0c69``. Run r22's bench on the RTL and both netlists, run and passed.
+   * - F2
+     - A tap reset written during an initialisation that began before a ring reset was answered by that
+       initialisation's done, so it was never performed and the new cursor never applied.
+     - high
+     - Fixed. The tap update answers only while the request its stream took at phase 246 stays pending (commit
+       ``5ea0c69``).
+     - Bench run ``+test=ring_events``: fails at CONTROL[1] in period 9 with F1 and F3 mended alone, passes on
+       ``5ea0c69``. Run r22's bench, run and passed.
+   * - F3
+     - ``ring_out_data`` was cleared between edges when ``ring_rst_n`` fell, so the next node could take a byte with
+       some bits cleared while its valid was high.
+     - high
+     - Fixed. The ring node's data register has no reset (commit ``5ea0c69``).
+     - Bench run ``+test=ring_events``: fails at the forwarded byte on the RTL of release 1.0.1, passes on
+       ``5ea0c69``. Four-state simulation, run and passed.
+   * - F4
+     - The clock report and the port register check timed the slow corner on the nominal extraction, so the clock
+       insertion, skew and port register figures rested on lighter wires than the corner they name.
+     - medium
+     - Fixed. Both take the slow corner's parasitics, the capacitance scaled by 1.12 and the cuts at the LEF's
+       resistance (commit ``8d0a8a6``).
+     - Run r22 (run record signoff r22): the clock report fails both revisions on ``clk`` insertion and skew and on
+       the port registers, and the ECO's also fails on a 1.5 ns port register limit, as it must. Open in
+       ``signoff/pending``.
+   * - F5
+     - The tree stage's obstruction-aware branch points and the port branch's 200 um cut made run r22's tree 0.4 ns
+       slower than run r20's, with 0.739 ns of skew, and left nine leaves on the port branch's root buffer.
+     - high
+     - Mended in the flow (commit ``02cf243``), not yet laid out.
+     - Tree stage alone on the placements of runs r20 and r22 (run record clock tree r22): registers at 2.011 to
+       2.432 ns on r22's, port branch roots of 4 and 5 leaves. A routed layout is planned and covers nothing yet.
