@@ -474,4 +474,5 @@ These cases were found in the RTL and in the project's own checks after release 
      - high
      - Mended in the flow (commit ``02cf243``), not yet laid out.
      - Tree stage alone on the placements of runs r20 and r22 (run record clock tree r22): registers at 2.011 to
-       2.432 ns on r22's, port branch roots of 4 and 5 leaves. A routed layout is planned and covers nothing yet.
+       2.432 ns on r22's, port branch roots of 4 and 5 leaves. A trial route was stopped unfinished. A routed layout
+       is planned and covers nothing yet.

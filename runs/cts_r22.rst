@@ -37,7 +37,7 @@ matches the rest of the tree to them with 151 delay buffers against r20's 112. T
 Fix
 ---
 
-The proposed fix runs the builder with ``-no_obstruction_aware``, set through ``CTS_ARGS`` in ``flow/config.mk``. The
+Commit ``02cf243`` runs the builder with ``-no_obstruction_aware``, set through ``CTS_ARGS`` in ``flow/config.mk``. The
 branch points then stay where the tree puts them, and detailed placement moves their buffers to the nearest free row. On
 r22 the west point's buffer ends at (759, 586) um. The largest move in that legalization is 119 um, the same as r20's as
 built. The wire from such a buffer to the far side of the strip runs on Metal5, which the SRAMs leave free. r20's tree
@@ -59,8 +59,8 @@ as built                          r22        2.513 to 2.875  2.733  2.590 to 2.7
 ``-no_obstruction_aware``         r22        2.011 to 2.432  2.341  2.167 to 2.264  2.266 to 2.288  119       16
 ================================  =========  ==============  =====  ==============  ==============  ========  =======
 
-The as-built runs repeat runs r20 and r22's report lines exactly. The proposed ``config.mk`` gives the same lines as
-the variant set on the command line, on both placements. On r22 the latest undelayed sink of the builder's tree moves
+The as-built runs repeat runs r20 and r22's report lines exactly. The ``config.mk`` of ``02cf243`` gives the same lines
+as the variant set on the command line, on both placements. On r22 the latest undelayed sink of the builder's tree moves
 from 2.817 to 2.354 ns, and the out_* branch lands inside its window again.
 
 On r20 the fix spreads the registers less (0.330 ns against 0.398 ns), but its latest register is 0.06 ns later. There
@@ -116,7 +116,11 @@ the roots drive 4 and 5 leaves and the last repeater drives the two roots; r20's
 Trial route
 -----------
 
-TRIAL
+The ORFS route stage alone (``do-route``, 4 threads) ran on the tree of the obstruction setting alone on r22's
+placement, beside run r22's sign-offs. Its global route ended without overflow and its detailed route reached 0
+violations, but the antenna repair's passes that followed were still routing after 1 h 55 min, when the run was
+stopped so that the session's results could land. It wrote no routed database, so the tree's extracted insertion
+and skew were not measured.
 
 Not checked
 -----------

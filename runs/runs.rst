@@ -96,5 +96,5 @@ revisions.
 
 Run r22 built both revisions of the mended RTL from synthesis (record ``signoff_r22.rst``). Sign-off failed one
 fanout item in each, and its clock tree misses the specification's insertion, skew and port register targets. Clock
-tree r22 is a study of that tree at the tree stage on the placements of runs r20 and r22, with one trial route
-(record ``cts_r22.rst``).
+tree r22 is a study of that tree at the tree stage on the placements of runs r20 and r22, with one trial route that
+was stopped unfinished (record ``cts_r22.rst``).

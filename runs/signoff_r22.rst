@@ -127,7 +127,7 @@ What failed or went unchecked
 
 Both revisions fail sign-off on one fanout item, and both miss the specification's clock insertion, skew and port
 register targets; ``signoff/pending`` lists all of them. The mends of ``02cf243`` were judged only at the tree stage
-and by one trial route (run record clock tree r22), so whether a layout built with them closes these items is not
+(run record clock tree r22), so whether a layout built with them closes these items is not
 known. No second folder rebuilt run r22, and ``make release`` did not run.
 
 The two sign-off runs and the own checks were started by hand, with the commands of ``make signoff``, so that the base
