@@ -118,9 +118,9 @@ Trial route
 
 The ORFS route stage alone (``do-route``, 4 threads) ran on the tree of the obstruction setting alone on r22's
 placement, beside run r22's sign-offs. Its global route ended without overflow and its detailed route reached 0
-violations, but the antenna repair's passes that followed were still routing after 1 h 55 min, when the run was
-stopped so that the session's results could land. It wrote no routed database, so the tree's extracted insertion
-and skew were not measured.
+violations, but the antenna repair's passes that followed were still routing after 1 h 55 min, when the run was stopped
+so that the run's results could be recorded. It wrote no routed database, so the tree's extracted insertion and skew
+were not measured.
 
 Not checked
 -----------
