@@ -28,10 +28,10 @@ gds = "$build/results/ihp-sg13g2/twill_fde/eco/6_final.gds"
 [frozen]
 start = "$build/results/ihp-sg13g2/twill_fde/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-# Sign-off fails an except entry that matches no change, so the list follows the layout: in this one the repair stage
-# puts a hold buffer between each port register and its pin. scripts/eco_check.py lists every cell that moved.
-except = ["out_*", "output*", "hold*"]
-reason = "the port registers follow the out_* pins with the hold buffer and the output buffer before each pin, which the flow names hold and output followed by a number"
+# Sign-off fails an except entry that matches no change, so the list follows the layout: in this one only the output
+# buffer lies between each port register and its pin. scripts/eco_check.py lists every cell that moved.
+except = ["out_*", "output*"]
+reason = "the port registers follow the out_* pins with the output buffer before each pin, which the flow names output followed by a number"
 
 [[mode]]
 name = "func"
