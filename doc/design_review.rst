@@ -443,7 +443,7 @@ These cases were found in the RTL and in the project's own checks after release 
      - high
      - Fixed. A configuration bundle with the request low withdraws a pending tap reset (commit ``5ea0c69``).
      - Bench run ``+test=ring_events``: fails at block 6's outputs on the RTL of release 1.0.1 with only F3 mended,
-       passes on ``5ea0c69``. Run r22's bench on the RTL and both netlists, run and passed.
+       passes on ``5ea0c69``. The bench of runs r22 and r23 on the RTL and both netlists, run and passed.
    * - F2
      - A tap reset written during an initialisation that began before a ring reset was answered by that
        initialisation's done, so it was never performed and the new cursor never applied.
@@ -451,7 +451,7 @@ These cases were found in the RTL and in the project's own checks after release 
      - Fixed. The tap update answers only while the request its stream took at phase 246 stays pending (commit
        ``5ea0c69``).
      - Bench run ``+test=ring_events``: fails at CONTROL[1] in period 9 with F1 and F3 mended alone, passes on
-       ``5ea0c69``. Run r22's bench, run and passed.
+       ``5ea0c69``. The bench of runs r22 and r23, run and passed.
    * - F3
      - ``ring_out_data`` was cleared between edges when ``ring_rst_n`` fell, so the next node could take a byte with
        some bits cleared while its valid was high.
@@ -466,13 +466,13 @@ These cases were found in the RTL and in the project's own checks after release 
      - Fixed. Both take the slow corner's parasitics, the capacitance scaled by 1.12 and the cuts at the LEF's
        resistance (commit ``8d0a8a6``).
      - Run r22 (run record signoff r22): the clock report fails both revisions on ``clk`` insertion and skew and on
-       the port registers, and the ECO's also fails on a 1.5 ns port register limit, as it must. Open in
-       ``signoff/pending``.
+       the port registers. Run r23 (run record signoff r23): it passes both, and the ECO's fails on a 1.5 ns port
+       register limit, as it must.
    * - F5
      - The tree stage's obstruction-aware branch points and the port branch's 200 um cut made run r22's tree 0.4 ns
        slower than run r20's, with 0.739 ns of skew, and left nine leaves on the port branch's root buffer.
      - high
-     - Mended in the flow (commit ``02cf243``), not yet laid out.
-     - Tree stage alone on the placements of runs r20 and r22 (run record clock tree r22): registers at 2.011 to
-       2.432 ns on r22's, port branch roots of 4 and 5 leaves. A trial route was stopped unfinished. A routed layout
-       is planned and covers nothing yet.
+     - Fixed in the flow (commit ``02cf243``).
+     - Run r23 (run record signoff r23): port branch roots of 4 and 5 leaves, ``clk`` at 1.875 to 2.317 ns with
+       0.442 ns of skew and the port registers at 1.991 to 2.002 ns (base) and 2.027 to 2.068 ns (ECO) at the slow
+       corner, and sign-off's electrical check passes in both revisions.

@@ -62,9 +62,14 @@ r22    detailed route    n/a       n/a        n/a         0         0 (r)  n/a  
 r22    repair 3          +0.142    0.0        0.100       0         n/a    n/a       signoff_r22.rst
 r22    sign-off, base    +0.119    0.0        0.100       0         0      n/a       signoff_r22.rst
 r22    sign-off, ECO     +0.131    0.0        0.100       0         0      n/a       signoff_r22.rst
+r23    global route      -0.02     -0.02      n/a         0         n/a    n/a       signoff_r23.rst
+r23    detailed route    n/a       n/a        n/a         0         0 (r)  n/a       signoff_r23.rst
+r23    repair 3          +0.077    0.0        0.100       0         n/a    n/a       signoff_r23.rst
+r23    sign-off, base    +0.173    0.0        0.100       0         0      n/a       signoff_r23.rst
+r23    sign-off, ECO     +0.171    0.0        0.100       0         0      n/a       signoff_r23.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r22, for both revisions. It is written
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r23, for both revisions. It is written
 by ``signoff run --record``, which ``make signoff RECORD=1`` passes, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
@@ -98,3 +103,7 @@ Run r22 built both revisions of the mended RTL from synthesis (record ``signoff_
 fanout item in each, and its clock tree misses the specification's insertion, skew and port register targets. Clock
 tree r22 is a study of that tree at the tree stage on the placements of runs r20 and r22, with one trial route that
 was stopped unfinished (record ``cts_r22.rst``).
+
+Run r23 built both revisions with the mended tree stage from synthesis (record ``signoff_r23.rst``). Its tree meets
+the specification's insertion, skew and port register targets, and both revisions are signed off after two changes
+to the sign-off configuration that the layout asked for.
