@@ -69,6 +69,19 @@ worst fanout in the block being 8 of 8. The rtl check left 4 of 25,195 compare p
 revision, with the retimed list unchanged. The bench passed on the RTL and on both netlists, and the mutant check
 caught 29 of 30 and 16 of 20, with the same five survivors as before. The figures went to ``runs/signoff.csv``.
 
+Release bars
+------------
+
+After the sign-off, ``make release JOBS=8`` ran ``signoff run --release`` of both revisions on run r23's build, in
+its checkout of ``3e5db4f``, in 33 minutes, and ended with status 0. Its record check compared the figures with the
+``runs/signoff.csv`` that the sign-off had written::
+
+    SIGNOFF PASS twill_fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS twill_fde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed all 18 items of each revision, and the rtl checks again left 4 of 25,195 compare points on
+random cycles.
+
 Own checks
 ----------
 
@@ -112,5 +125,4 @@ What failed or went unchecked
 -----------------------------
 
 ``make signoff`` did not run uninterrupted: its sign-off runs were repeated by hand on its build after the two
-configuration commits, so its target's own status was not seen. No second folder rebuilt run r23, and ``make release``
-had not ended when these figures were recorded.
+configuration commits, so its target's own status was not seen. No second folder rebuilt run r23.
