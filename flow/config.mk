@@ -64,5 +64,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# global route: a diode beside each SRAM pin, which the macros' abstracts leave unjudged
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_diodes.tcl
+
 # finishing: fill without decaps, which would break Metal1 rules if placed before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
