@@ -4,11 +4,12 @@ JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
 .PHONY: engine-bench pictures checks scan-flush scan-flush-break clock-report port-registers utilization \
+	antennas antennas-eco antennas-break \
 	checks-eco own-checks-eco scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break \
 	port-registers-eco port-registers-eco-break utilization-eco utilization-eco-break ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
 # what CI runs on every landing
-ci: bench engine-bench mutants fourstate place early check-floorplan
+ci: bench engine-bench mutants fourstate antennas-break place early check-floorplan
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -45,9 +46,9 @@ FINAL_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/repair/6_final.gds
 
 # the project's own layout checks beside sign-off; -k runs them all before reporting a failure
 checks: repair
-	$(MAKE) -k --no-print-directory own-checks
+	$(MAKE) -k --no-print-directory own-checks antennas
 
-own-checks: scan-flush scan-flush-break clock-report port-registers utilization
+own-checks: scan-flush scan-flush-break clock-report port-registers utilization antennas-break
 
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4
@@ -70,6 +71,33 @@ port-registers:
 utilization:
 	python3 scripts/check_floorplan.py $(CHECK_DB)
 
+# The kit's antenna deck made stricter on the final GDS, where the SRAM macros' gates and inner metal are drawn. A
+# full run takes over half an hour.
+ANTENNA_THREADS ?= 4
+ANTENNA_BREAK := build/antenna/break
+PYTHON_EXE ?= python3
+
+antennas:
+	python3 scripts/antenna_check.py --gds $(FINAL_GDS) --work build/antenna/base --threads $(ANTENNA_THREADS)
+
+antennas-eco:
+	python3 scripts/antenna_check.py --gds $(ECO_GDS) --work build/antenna/eco --threads $(ANTENNA_THREADS)
+
+# the check must fail on a gate under a long Metal2 wire and pass on the same gate under a short one
+antennas-break:
+	mkdir -p $(ANTENNA_BREAK)
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(ANTENNA_BREAK)/bad.gds
+	$(PYTHON_EXE) tests/cases/antenna_bad.py --good $(ANTENNA_BREAK)/good.gds
+	! python3 scripts/antenna_check.py --gds $(ANTENNA_BREAK)/bad.gds --work $(ANTENNA_BREAK)/bad \
+	  --threads $(ANTENNA_THREADS) > $(ANTENNA_BREAK)/bad.log 2>&1
+	cat $(ANTENNA_BREAK)/bad.log
+	grep -Eq "^Ant\.b_Metal2 +Metal2 +at .* ratio [0-9.]+ limit 200 +FAIL$$" $(ANTENNA_BREAK)/bad.log
+	grep -q "^ANTENNA FAIL 6 markers at 1 place, 6 failing, 0 standing, 0 without a ratio$$" $(ANTENNA_BREAK)/bad.log
+	python3 scripts/antenna_check.py --gds $(ANTENNA_BREAK)/good.gds --work $(ANTENNA_BREAK)/good \
+	  --threads $(ANTENNA_THREADS) > $(ANTENNA_BREAK)/good.log 2>&1; status=$$?; cat $(ANTENNA_BREAK)/good.log; \
+	exit $$status
+	grep -q "^ANTENNA PASS 0 markers" $(ANTENNA_BREAK)/good.log
+
 # The same checks on the ECO's database, with its pin third, its budgets and its constraints. Their work and logs go
 # to folders of their own, so that they and the base's leave each other's results alone.
 ECO_DB ?= build/flow/eco.odb
@@ -78,7 +106,7 @@ ECO_CHECK_DIR := build/checks/eco
 BREAK_DIR := build/checks/eco_break
 
 checks-eco: eco
-	$(MAKE) -k --no-print-directory own-checks-eco
+	$(MAKE) -k --no-print-directory own-checks-eco antennas-eco
 
 own-checks-eco: scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break port-registers-eco \
 	port-registers-eco-break utilization-eco utilization-eco-break
@@ -180,16 +208,22 @@ pictures:
 feed-points: floorplan
 	FEED_DB=build/flow/floorplan.odb FEED_OUT=signoff/twill_fde.feed.toml openroad -no_splash -no_init -exit scripts/feed_points.tcl
 
-# both revisions' sign-off runs side by side, then every own check of both; the target fails at the end if any did.
+# both revisions' sign-off runs side by side with their strict antenna checks, then every other own check of both; the
+# target fails at the end if any did.
 # RECORD=1 writes the runs' figures to runs/signoff.csv, one set of rows for each revision.
 SIGNOFF_JOBS = $(shell echo $$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )))
 signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory antennas ANTENNA_THREADS=2 > build/antennas_base.log 2>&1 & antennas_base=$$!; \
+	$(MAKE) --no-print-directory antennas-eco ANTENNA_THREADS=2 > build/antennas_eco.log 2>&1 & antennas_eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
+	wait $$antennas_base || status=1; \
+	wait $$antennas_eco || status=1; \
 	tail -n 40 build/signoff_base.log build/signoff_eco.log; \
+	tail -n 5 build/antennas_base.log build/antennas_eco.log; \
 	if [ -n "$(RECORD)" ]; then for name in twill_fde twill_fde_eco; do grep -q "^$$name," runs/signoff.csv || status=1; done; fi; \
 	$(MAKE) -k --no-print-directory own-checks own-checks-eco eco-checks fourstate write-views || status=1; \
 	exit $$status
