@@ -225,8 +225,9 @@ set electrical_buffers [buffer_electrical_misses first]
 # setup, then hold with its margin, at every corner
 # The margins cover the placement estimate of the nets that change, which missed a routed detour by 0.13 ns of
 # setup and 0.04 ns of hold on run r6. Setup repair only resizes and swaps here: allowed to buffer, it strung 43
-# buffers in series on one output-stage path of run r9 and left it 1.48 ns short.
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
+# buffers in series on one output-stage path of run r9 and left it 1.48 ns short, and removing a hold buffer under
+# the incremental global route stops the session with GRT-0703 (run r24).
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 incr electrical_buffers [buffer_electrical_misses second]
 
