@@ -348,8 +348,9 @@ set electrical_buffers [buffer_electrical_misses first]
 # setup, then hold with its margin, at every corner
 # The setup margin is the repair stage's. The hold margin of 0.08 ns lies below the base's worst hold slack, 0.085 ns
 # at the fast corner, so that the repair touches no path that the ECO left as it was, and it still covers twice the
-# 0.04 ns by which the placement estimate of a changed net missed its routed hold in run r6.
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
+# 0.04 ns by which the placement estimate of a changed net missed its routed hold in run r6. Buffer removal is left
+# out, as in the repair stage, since it stops the session under the incremental global route (GRT-0703).
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
 
 # resized cells keep their sites
@@ -395,7 +396,7 @@ while {[llength [set misfits [misfit_cells]]]} {
         $inst setDoNotTouch 1
         lappend restored $inst
     }
-    repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering
+    repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
     incr repair_rounds
 }
