@@ -1,12 +1,3 @@
-"""Writes a one-gate layout on which the strict antenna check must fail, or with --good one on which it must pass.
-
-    $PYTHON_EXE tests/cases/antenna_bad.py [--good] OUT.gds
-
-An NMOS gate of 0.13 um2 (Activ crossed by GatPoly) joins through Cont, Metal1 and Via1 to a Metal2 wire 0.2 um wide.
-The bad wire is 500 um long, a Metal2 ratio near 770. The good wire is 10 um long, a ratio near 16. Nothing else is
-drawn, so neither layout holds a diode or a driver that would protect the gate.
-"""
-
 import argparse
 import os
 import xml.etree.ElementTree as ElementTree
