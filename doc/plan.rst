@@ -1012,6 +1012,11 @@ and 1.409 ns for ``sym_*``.
        ``sym_*`` capture registers, the ECO's 4.0 ns input budget at the present register sites, and the ``out_*``
        outputs against the base's 2.9 ns budget
      - pass, worst input slack 1.409 ns, worst output slack 3.140 ns
+   * - ``scripts/antenna_check.py``
+     - the kit's KLayout antenna deck on the final GDS with the SRAMs drawn, made stricter at run time so that a
+       driver or diode counts only from the metal that joins it; a ratio more than 10% over its rule's limit fails,
+       and the check must fail on a generated gate under a 500 um Metal2 wire (``tests/cases/antenna_bad.py``)
+     - run r24: pass, 56 markers in the base and 20 in the ECO stand at most 1.9% over the limit
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 

@@ -67,9 +67,14 @@ r23    detailed route    n/a       n/a        n/a         0         0 (r)  n/a  
 r23    repair 3          +0.077    0.0        0.100       0         n/a    n/a       signoff_r23.rst
 r23    sign-off, base    +0.173    0.0        0.100       0         0      n/a       signoff_r23.rst
 r23    sign-off, ECO     +0.171    0.0        0.100       0         0      n/a       signoff_r23.rst
+r24    global route      -0.10     -0.18      n/a         0         n/a    n/a       signoff_r24.rst
+r24    detailed route    n/a       n/a        n/a         0         0 (r)  n/a       signoff_r24.rst
+r24    repair 3          +0.177    0.0        0.101       0         n/a    n/a       signoff_r24.rst
+r24    sign-off, base    +0.198    0.0        0.091       0         0      n/a       signoff_r24.rst
+r24    sign-off, ECO     +0.198    0.0        0.092       0         0      n/a       signoff_r24.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r23, for both revisions. It is written
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r24, for both revisions. It is written
 by ``signoff run --record``, which ``make signoff RECORD=1`` passes, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
@@ -107,3 +112,7 @@ was stopped unfinished (record ``cts_r22.rst``).
 Run r23 built both revisions with the mended tree stage from synthesis (record ``signoff_r23.rst``). Its tree meets
 the specification's insertion, skew and port register targets, and both revisions are signed off after two changes
 to the sign-off configuration that the layout asked for.
+
+Run r24 built both revisions with a diode beside every SRAM pin (record ``signoff_r24.rst``). The stricter antenna
+deck passes both GDS, with 56 and 20 markers at most 2% over the limit, and the repair stage's setup repair no longer
+removes buffers, after a removal had stopped its first round.
