@@ -130,6 +130,9 @@ with the slow corner's parasitics, run by hand on the base database before the s
 
 The ECO's gives ``clk`` at the same figures and its port registers at 2.054 to 2.078 ns.
 
+The views of both revisions were written, and their abstracts carry no antenna values. ``make signoff`` ended at 15:11
+with a failure, from the two sign-off verdicts alone.
+
 ``scripts/capture_timing.tcl`` timed the base database in func and in a capture cycle at both corners on the clock
 report's SPEF files: capture equals func, +0.198 and +0.185 ns at the slow corner and +3.137 and +0.091 ns at the
 fast, and shift times each of the 847 endpoints that move as capture does. The kit's density deck on the base GDS
