@@ -11,7 +11,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)" TWIL
 eco: repair
 	$(MAKE) --no-print-directory $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(REPAIR_RESULTS)/6_final.odb $(ECO_DIR)/eco.tcl $(ECO_SDC) $(ECO_EXTRACT)
+$(BUILD)/eco.odb: $(REPAIR_RESULTS)/6_final.odb $(ECO_DIR)/eco.tcl $(ECO_SDC) $(ECO_EXTRACT) $(CURDIR)/macro_pin_diodes.tcl
 	$(MAKE) --no-print-directory do-eco
 
 # The move step routes the moved layout, the repair stage's extraction reads it in a session of its own, and the

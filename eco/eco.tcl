@@ -405,6 +405,10 @@ foreach inst $restored {
 }
 puts "eco: [llength $restored] resized cells restored in [expr {$repair_rounds - 1}] more repair rounds"
 incr electrical_buffers [buffer_electrical_misses second]
+
+# SRAM pins that lost their diode
+source $::env(TWILL_FLOW)/macro_pin_diodes.tcl
+add_macro_pin_diodes eco_macro_pin_diode
 report_state "repaired, before legalization"
 legalize
 

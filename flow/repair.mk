@@ -10,25 +10,25 @@ REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair TYP_LIB_FILES="$(REPAIR_TYP_LIB_FILES)
 repair: final
 	$(MAKE) --no-print-directory $(BUILD)/repair.odb
 
-$(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl $(CURDIR)/repair.mk
+$(BUILD)/repair.odb: $(RESULTS)/6_final.odb $(CURDIR)/repair_routed.tcl $(CURDIR)/macro_pin_diodes.tcl $(CURDIR)/repair.mk
 	$(MAKE) --no-print-directory do-repair
 
-# The extraction takes a session of its own, as it leaves wires that the router refuses.
+# The extraction takes a session of its own, as it leaves wires that the router refuses. Rounds one to three always
+# run; from the fourth on, a round whose extraction finds nothing to mend leaves a settled mark and ends the loop,
+# and the previous round's database stands.
+REPAIR_ROUNDS = 5
 do-repair:
-	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=extract \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_extract
-	REPAIR_SOURCE=$(RESULTS) REPAIR_INPUT=6_final.odb REPAIR_ROUND=1 REPAIR_STEP=repair \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_1_repair
-	cp $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_0_1_repaired.odb
-	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_1_repaired.odb REPAIR_ROUND=2 REPAIR_STEP=extract \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_extract
-	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_1_repaired.odb REPAIR_ROUND=2 REPAIR_STEP=repair \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_2_repair
-	cp $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_0_2_repaired.odb
-	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_2_repaired.odb REPAIR_ROUND=3 REPAIR_STEP=extract \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_3_extract
-	REPAIR_SOURCE=$(REPAIR_RESULTS) REPAIR_INPUT=6_0_2_repaired.odb REPAIR_ROUND=3 REPAIR_STEP=repair \
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_3_repair
+	rm -f $(REPAIR_RESULTS)/6_0_*_settled
+	source=$(RESULTS); input=6_final.odb; \
+	for round in $$(seq 1 $(REPAIR_ROUNDS)); do \
+	  REPAIR_SOURCE=$$source REPAIR_INPUT=$$input REPAIR_ROUND=$$round REPAIR_STEP=extract \
+	  $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_$${round}_extract || exit 1; \
+	  REPAIR_SOURCE=$$source REPAIR_INPUT=$$input REPAIR_ROUND=$$round REPAIR_STEP=repair \
+	  $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/repair_routed.tcl RUN_LOG_NAME_STEM=6_0_$${round}_repair || exit 1; \
+	  if [ -e $(REPAIR_RESULTS)/6_0_$${round}_settled ]; then break; fi; \
+	  cp $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_0_$${round}_repaired.odb; \
+	  source=$(REPAIR_RESULTS); input=6_0_$${round}_repaired.odb; \
+	done
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	$(REPAIR_ORFS) do-6_report do-gds
 	cp $(REPAIR_RESULTS)/6_final.odb $(BUILD)/repair.odb

@@ -163,22 +163,29 @@ proc clock_tree_nets {} {
 # slew and capacitance
 # Each driver whose net breaks a limit at some corner gets a strong buffer beside it that takes over the net. This
 # runs again after the timing repair, whose resizing and hold buffers can leave new misses.
-proc buffer_electrical_misses {pass} {
+proc violating_pins {report corner} {
     set block [ord::get_db_block]
+    set iterms {}
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+        # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
+        set slash [string last / $name]
+        if {$slash < 0} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
+        lappend iterms [$inst findITerm [string range $name $slash+1 end]]
+    }
+    close $stream
+    return $iterms
+}
+proc electrical_miss_nets {pass} {
     set nets {}
     foreach corner $::corners {
-        set report $::reports/6_0_${::round}_electrical_${pass}_$corner.rpt
-        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
-        set stream [open $report]
-        while {[gets $stream line] >= 0} {
-            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-            # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
-            set slash [string last / $name]
-            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
-            set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+        foreach iterm [violating_pins $::reports/6_0_${::round}_electrical_${pass}_$corner.rpt $corner] {
+            set net [$iterm getNet]
             dict set nets [$net getName] $net
         }
-        close $stream
     }
     # The SRAM outputs' 64 fF limit has no margin in the reports above, and sign-off read one SRAM output of run r14
     # at 64.9 fF, so their nets are held to 90% of it here.
@@ -193,17 +200,34 @@ proc buffer_electrical_misses {pass} {
             }
         }
     }
+    # The router lays neighbouring nets again in every round, and in run r24 the last round's routing took an SRAM
+    # address net from 0.548 ns to 0.618 ns of slew, over the pin's limit of 0.595 ns. The SRAM inputs are held to
+    # 90% of their views' limits at each corner: a design-wide limit at that level lists every pin above it, of
+    # which only the SRAM pins count here.
+    set sram_input_limits {slow 0.5952 fast 0.38 typ 0.476}
+    foreach corner $::corners {
+        set_max_transition [expr {0.9 * [dict get $sram_input_limits $corner]}] [current_design]
+        foreach iterm [violating_pins $::reports/6_0_${::round}_sram_inputs_${pass}_$corner.rpt $corner] {
+            if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            dict set nets [$net getName] $net
+        }
+    }
+    set_max_transition $::cell_slew_limit [current_design]
     # the clock tree keeps the kit's own limits, as a buffer at a clock driver would add a level to its branch
     set clock_nets [lmap net [clock_tree_nets] {$net getName}]
-    set count 0
-    dict for {name net} $nets {
-        if {$name in $clock_nets} continue
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
+    foreach name [dict keys $nets] {
+        if {$name in $clock_nets} {
+            dict unset nets $name
         }
+    }
+    return $nets
+}
+proc buffer_electrical_misses {pass} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name net} [electrical_miss_nets $pass] {
+        set driver [output_iterm $net]
         if {$driver eq ""} continue
         set box [$driver getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -217,9 +241,29 @@ proc buffer_electrical_misses {pass} {
 }
 # Sign-off's extraction read 0.1 ns more slew than this session's on a net around an SRAM strip in run r9, so
 # slews within 10% of the cells' 2.507 ns limit count as misses here, and likewise loads within 10% of 300 fF, as a
-# net of run r11 read 301 fF at sign-off. The SRAM pins keep their own lower limits.
-set_max_transition 2.25 [current_design]
+# net of run r11 read 301 fF at sign-off.
+set cell_slew_limit 2.25
+set_max_transition $cell_slew_limit [current_design]
 set_max_capacitance 0.27 [current_design]
+
+# settled rounds
+# Each round's routing can disturb nets that no round judges afterwards, so the stage runs at least three rounds
+# and at most five, and from the fourth on a round goes ahead only where its extraction of the previous round's
+# result shows a miss. A settled round leaves the previous round's database as the result.
+source $::env(TWILL_FLOW)/macro_pin_diodes.tcl
+if {$round > 3} {
+    set misses [dict size [electrical_miss_nets settle]]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set bare [llength [bare_macro_pins]]
+    puts "repair: round $round finds $misses electrical misses, $bare SRAM pins without a diode, setup $setup, hold $hold"
+    if {$misses == 0 && $bare == 0 && $setup >= 0 && $hold >= 0} {
+        puts "repair: round $round settled"
+        close [open $results/6_0_${round}_settled w]
+        exit
+    }
+}
+
 set electrical_buffers [buffer_electrical_misses first]
 
 # setup, then hold with its margin, at every corner
@@ -262,6 +306,8 @@ foreach bterm [$block getBTerms] {
     puts "repair: input $name gets a buffer beside its pin"
     incr port_inputs
 }
+# SRAM pins that lost their diode
+set pin_diodes [add_macro_pin_diodes macro_pin_diode_${round}]
 report_state "repaired, before legalization"
 
 # legalize
@@ -292,7 +338,7 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-puts "repair: [llength $held] cells held, $electrical_buffers drivers buffered, $port_inputs input ports buffered, $rerouted nets to route again"
+puts "repair: [llength $held] cells held, $electrical_buffers drivers buffered, $port_inputs input ports buffered, $pin_diodes pin diodes added, $rerouted nets to route again"
 global_route -end_incremental
 
 # route
