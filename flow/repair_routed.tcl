@@ -200,20 +200,6 @@ proc electrical_miss_nets {pass} {
             }
         }
     }
-    # The router lays neighbouring nets again in every round, and in run r24 the last round's routing took an SRAM
-    # address net from 0.548 ns to 0.618 ns of slew, over the pin's limit of 0.595 ns. The SRAM inputs are held to
-    # 90% of their views' limits at each corner: a design-wide limit at that level lists every pin above it, of
-    # which only the SRAM pins count here.
-    set sram_input_limits {slow 0.5952 fast 0.38 typ 0.476}
-    foreach corner $::corners {
-        set_max_transition [expr {0.9 * [dict get $sram_input_limits $corner]}] [current_design]
-        foreach iterm [violating_pins $::reports/6_0_${::round}_sram_inputs_${pass}_$corner.rpt $corner] {
-            if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            dict set nets [$net getName] $net
-        }
-    }
-    set_max_transition $::cell_slew_limit [current_design]
     # the clock tree keeps the kit's own limits, as a buffer at a clock driver would add a level to its branch
     set clock_nets [lmap net [clock_tree_nets] {$net getName}]
     foreach name [dict keys $nets] {
@@ -223,9 +209,45 @@ proc electrical_miss_nets {pass} {
     }
     return $nets
 }
+# SRAM inputs near their slew limit
+# The router lays neighbouring nets again in every round, and in run r24 the last round's routing took an SRAM
+# address net from 0.548 ns to 0.618 ns of slew, over the pin's limit of 0.595 ns. The SRAM inputs are held to 90%
+# of their views' limits at each corner: a design-wide limit at that level lists every pin above it, of which only
+# the SRAM inputs count here.
+proc slow_sram_inputs {pass} {
+    set iterms {}
+    set sram_input_limits {slow 0.5952 fast 0.38 typ 0.476}
+    foreach corner $::corners {
+        set_max_transition [expr {0.9 * [dict get $sram_input_limits $corner]}] [current_design]
+        foreach iterm [violating_pins $::reports/6_0_${::round}_sram_inputs_${pass}_$corner.rpt $corner] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    set_max_transition $::cell_slew_limit [current_design]
+    return [lsort -unique $iterms]
+}
+
+# A slow SRAM input is mostly a long wire, which a stronger driver does not shorten, so its buffer goes beside the
+# pin and drives that pin alone.
 proc buffer_electrical_misses {pass} {
     set block [ord::get_db_block]
     set count 0
+    foreach iterm [slow_sram_inputs $pass] {
+        set inst_name [[$iterm getInst] getName]
+        set pin_name $inst_name/[[$iterm getMTerm] getName]
+        foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+            if {[get_full_name $pin] eq $pin_name} break
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        puts "repair: SRAM input $pin_name gets a buffer beside it"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list $x $y] \
+            -buffer_name electrical_${::round}_${pass}_$count -net_name electrical_net_${::round}_${pass}_$count
+        incr count
+    }
     dict for {name net} [electrical_miss_nets $pass] {
         set driver [output_iterm $net]
         if {$driver eq ""} continue
@@ -252,7 +274,7 @@ set_max_capacitance 0.27 [current_design]
 # result shows a miss. A settled round leaves the previous round's database as the result.
 source $::env(TWILL_FLOW)/macro_pin_diodes.tcl
 if {$round > 3} {
-    set misses [dict size [electrical_miss_nets settle]]
+    set misses [expr {[dict size [electrical_miss_nets settle]] + [llength [slow_sram_inputs settle]]}]
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set bare [llength [bare_macro_pins]]
