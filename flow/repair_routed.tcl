@@ -165,24 +165,56 @@ proc clock_tree_nets {} {
 # runs again after the timing repair, whose resizing and hold buffers can leave new misses.
 proc violating_pins {report corner} {
     set block [ord::get_db_block]
-    set iterms {}
-    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
+    set found {}
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 3 > $report
     set stream [open $report]
+    set kind ""
     while {[gets $stream line] >= 0} {
-        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+        if {[regexp {^max (slew|capacitance)$} $line -> kind]} continue
+        if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name value]} continue
         # the database keeps the brackets of flattened instance names escaped, and those of bus pins plain
         set slash [string last / $name]
         if {$slash < 0} continue
         set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
-        lappend iterms [$inst findITerm [string range $name $slash+1 end]]
+        lappend found [list [$inst findITerm [string range $name $slash+1 end]] $kind $value]
     }
     close $stream
-    return $iterms
+    return $found
 }
+
+# output capacitance limits of the cells, from the slow corner's Liberty, in pF
+proc cell_capacitance_limits {} {
+    set limits {}
+    set stream [open [lindex $::env(SLOW_LIB_FILES) 0]]
+    set cell ""
+    set pin ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+        if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
+        if {[regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> limit]} {
+            dict set limits $cell/$pin $limit
+        }
+    }
+    close $stream
+    return $limits
+}
+set capacitance_limits [cell_capacitance_limits]
+
+# The design-wide limits list every load above 270 fF, and a load counts as a miss only within 10% of its driver's
+# own limit, which is 300 fF for most cells and up to 4.8 pF for the strongest buffer.
 proc electrical_miss_nets {pass} {
     set nets {}
     foreach corner $::corners {
-        foreach iterm [violating_pins $::reports/6_0_${::round}_electrical_${pass}_$corner.rpt $corner] {
+        foreach miss [violating_pins $::reports/6_0_${::round}_electrical_${pass}_$corner.rpt $corner] {
+            lassign $miss iterm kind value
+            if {$kind eq "capacitance"} {
+                set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+                set limit 0.3
+                if {[dict exists $::capacitance_limits $key]} {
+                    set limit [dict get $::capacitance_limits $key]
+                }
+                if {$value <= 0.9 * $limit} continue
+            }
             set net [$iterm getNet]
             dict set nets [$net getName] $net
         }
@@ -219,7 +251,8 @@ proc slow_sram_inputs {pass} {
     set sram_input_limits {slow 0.5952 fast 0.38 typ 0.476}
     foreach corner $::corners {
         set_max_transition [expr {0.9 * [dict get $sram_input_limits $corner]}] [current_design]
-        foreach iterm [violating_pins $::reports/6_0_${::round}_sram_inputs_${pass}_$corner.rpt $corner] {
+        foreach miss [violating_pins $::reports/6_0_${::round}_sram_inputs_${pass}_$corner.rpt $corner] {
+            set iterm [lindex $miss 0]
             if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
                 lappend iterms $iterm
             }
@@ -262,8 +295,8 @@ proc buffer_electrical_misses {pass} {
     return $count
 }
 # Sign-off's extraction read 0.1 ns more slew than this session's on a net around an SRAM strip in run r9, so
-# slews within 10% of the cells' 2.507 ns limit count as misses here, and likewise loads within 10% of 300 fF, as a
-# net of run r11 read 301 fF at sign-off.
+# slews within 10% of the cells' 2.507 ns limit count as misses here, and likewise loads within 10% of their
+# driver's limit, as a net of run r11 read 301 fF at sign-off against 300 fF.
 set cell_slew_limit 2.25
 set_max_transition $cell_slew_limit [current_design]
 set_max_capacitance 0.27 [current_design]
