@@ -1,8 +1,9 @@
 # Hold and electrical buffers that the repair puts at an SRAM pin leave the pin's new net without the diode that the
 # global route hook placed beside it, and a gate that an SRAM output drives through a new buffer has none either.
 # Each such pin gets a diode beside it, for the legalization that follows. A pin counts as covered where a diode on
-# its net lies within 40 um of it, as the hook's farthest diode lay 31.8 um from its pin in run r24.
-set ::macro_pin_diode_reach 40.0
+# its net lies within 60 um of it: the rows along an SRAM edge are full, and legalization put diodes up to 42 um and
+# an electrical buffer's diode 53 um from their pins in a trial on run r24's layout.
+set ::macro_pin_diode_reach 60.0
 
 # SRAM inputs, and the gates that SRAM outputs drive
 proc macro_diode_targets {} {
