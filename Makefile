@@ -4,7 +4,7 @@ JOBS ?= 8
 FLOW := $(MAKE) -C flow NUM_CORES=$(JOBS)
 
 .PHONY: engine-bench pictures checks scan-flush scan-flush-break clock-report port-registers utilization \
-	antennas antennas-eco antennas-break \
+	antennas antennas-eco antennas-break macro-diodes macro-diodes-break macro-diodes-eco \
 	checks-eco own-checks-eco scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break \
 	port-registers-eco port-registers-eco-break utilization-eco utilization-eco-break ci bench mutants fourstate model vectors synth floorplan place cts route final repair eco eco-checks views write-views own-checks feed-points signoff release early check-floorplan clean
 
@@ -48,7 +48,8 @@ FINAL_GDS ?= build/flow/results/ihp-sg13g2/twill_fde/repair/6_final.gds
 checks: repair
 	$(MAKE) -k --no-print-directory own-checks antennas
 
-own-checks: scan-flush scan-flush-break clock-report port-registers utilization antennas-break
+own-checks: scan-flush scan-flush-break clock-report port-registers utilization macro-diodes macro-diodes-break \
+	antennas-break
 
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(CHECK_DB) --jobs 4
@@ -70,6 +71,19 @@ port-registers:
 
 utilization:
 	python3 scripts/check_floorplan.py $(CHECK_DB)
+
+macro-diodes:
+	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/macro_diode_check.tcl
+
+# the diode check must fail on the same database with the diodes of one SRAM address pin taken away, naming that pin
+MACRO_DIODE_BREAK := build/checks/macro_diodes_break.log
+macro-diodes-break:
+	mkdir -p build/checks
+	! CHECK_DB=$(CHECK_DB) CHECK_BREAK=u_eq_spectrum.u_macro/A_ADDR[1] openroad -no_splash -exit \
+	  scripts/macro_diode_check.tcl > $(MACRO_DIODE_BREAK) 2>&1
+	grep -E "^break|bare|FAIL" $(MACRO_DIODE_BREAK)
+	grep -q "^  bare u_eq_spectrum.u_macro/A_ADDR\[1\] " $(MACRO_DIODE_BREAK)
+	grep -q "^MACRO DIODES FAIL 1 of " $(MACRO_DIODE_BREAK)
 
 # The kit's antenna deck made stricter on the final GDS, where the SRAM macros' gates and inner metal are drawn. A
 # full run takes over half an hour.
@@ -109,7 +123,7 @@ checks-eco: eco
 	$(MAKE) -k --no-print-directory own-checks-eco antennas-eco
 
 own-checks-eco: scan-flush-eco scan-flush-eco-break clock-report-eco clock-report-eco-break port-registers-eco \
-	port-registers-eco-break utilization-eco utilization-eco-break
+	port-registers-eco-break utilization-eco utilization-eco-break macro-diodes-eco
 
 scan-flush-eco:
 	python3 scripts/scan_flush.py --odb $(ECO_DB) --jobs 4 --work build/scan_flush_eco
@@ -160,6 +174,9 @@ utilization-eco:
 	mkdir -p $(ECO_CHECK_DIR)
 	python3 scripts/check_floorplan.py --revision eco $(ECO_DB) > $(ECO_CHECK_DIR)/floorplan.log 2>&1; \
 	status=$$?; cat $(ECO_CHECK_DIR)/floorplan.log; exit $$status
+
+macro-diodes-eco:
+	CHECK_DB=$(ECO_DB) openroad -no_splash -exit scripts/macro_diode_check.tcl
 
 # the ECO's pin sides must fail on the base's database, whose out_* pins lie in the middle third
 utilization-eco-break:
