@@ -72,9 +72,12 @@ r24    detailed route    n/a       n/a        n/a         0         0 (r)  n/a  
 r24    repair 3          +0.177    0.0        0.101       0         n/a    n/a       signoff_r24.rst
 r24    sign-off, base    +0.198    0.0        0.091       0         0      n/a       signoff_r24.rst
 r24    sign-off, ECO     +0.198    0.0        0.092       0         0      n/a       signoff_r24.rst
+r25    repair 4          +0.183    0.0        0.091       0         n/a    n/a       signoff_r25.rst
+r25    sign-off, base    +0.183    0.0        0.091       0         0      n/a       signoff_r25.rst
+r25    sign-off, ECO     +0.183    0.0        0.092       0         0      n/a       signoff_r25.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r24, for both revisions. It is written
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r25, for both revisions. It is written
 by ``signoff run --record``, which ``make signoff RECORD=1`` passes, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
@@ -116,3 +119,7 @@ to the sign-off configuration that the layout asked for.
 Run r24 built both revisions with a diode beside every SRAM pin (record ``signoff_r24.rst``). The stricter antenna
 deck passes both GDS, with 56 and 20 markers at most 2% over the limit, and the repair stage's setup repair no longer
 removes buffers, after a removal had stopped its first round.
+
+Run r25 rebuilt both revisions from run r24's routed base with a repair stage that gives SRAM pins their diodes again
+after repair, holds SRAM inputs to 90% of their slew limits and runs until an extraction finds nothing to mend (record
+``signoff_r25.rst``). Both revisions are signed off, and the strict antenna check and the diode check pass.
