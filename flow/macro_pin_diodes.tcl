@@ -5,6 +5,17 @@
 # an electrical buffer's diode 53 um from their pins in a trial on run r24's layout.
 set ::macro_pin_diode_reach 60.0
 
+# pins in name order
+# A list of database handles sorts by memory address, which differs from run to run, and the order in which diodes
+# and buffers are made decides their names and their legalization, so pins are sorted by name.
+proc unique_iterms {iterms} {
+  set named {}
+  foreach iterm $iterms {
+    dict set named [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # SRAM inputs, and the gates that SRAM outputs drive
 proc macro_diode_targets {} {
   set targets {}
@@ -25,7 +36,7 @@ proc macro_diode_targets {} {
       }
     }
   }
-  return [lsort -unique $targets]
+  return [unique_iterms $targets]
 }
 
 proc iterm_center {iterm} {

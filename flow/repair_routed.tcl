@@ -259,7 +259,7 @@ proc slow_sram_inputs {pass} {
         }
     }
     set_max_transition $::cell_slew_limit [current_design]
-    return [lsort -unique $iterms]
+    return [unique_iterms $iterms]
 }
 
 # A slow SRAM input is mostly a long wire, which a stronger driver does not shorten, so its buffer goes beside the
