@@ -10,7 +10,7 @@ supply pins are on TopMetal1, and TopMetal2 is left to the top. The block has tw
 output bus to the southern third of the east edge and tightens two budgets, the symbol input to 4.0 ns and the output
 bus to 3.6 ns. It is otherwise identical to the base revision, and its netlist is equivalent to the base's. The
 behaviour at the ports and the registers is given in the *Twill-FDE interface specification*. Figures measured on a
-layout are those of run r25, which built both revisions of the current RTL (*Flow runs*, run record signoff r25).
+layout are those of run r26, which built both revisions of the current RTL (*Flow runs*, run record signoff r26).
 
 
 Ports and pins
@@ -107,7 +107,7 @@ Every signal pin is a 0.2 by 1.0 um shape on the outline.
      - 75.6 um per net
      -
 
-The pins other than the output bus lie as follows in both revisions. Positions are pin centres in run r25's databases
+The pins other than the output bus lie as follows in both revisions. Positions are pin centres in run r26's databases
 of both revisions, which agree, measured from the outline's south-west corner.
 
 .. list-table::
@@ -573,7 +573,7 @@ between them, each as one bundle with a four-phase request and acknowledge throu
 constraints bound every crossing path to 7.27 ns with clock latency ignored, remove their hold checks, and declare no
 clock groups. Each synchronous port is timed on a single clock, as the port table gives.
 
-Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r25's clock
+Both clocks are ideal at the pin. The block's own trees add the insertion delay below, measured by run r26's clock
 report (``make clock-report`` and ``make clock-report-eco``) on each revision's database with propagated clocks and
 the 5% late derate. It extracts the wires with the platform's rules and the cuts at the technology LEF's resistance,
 and scales their capacitance by 1.12 at the slow corner and 0.88 at the fast. ``clk`` has 7,125 sinks, 14 of them
@@ -593,38 +593,38 @@ port registers change. The ``clk`` nets carry 14 antenna diodes, one beside each
      - ECO skew
    * - ``clk``
      - slow
-     - 1.879 to 2.296 ns
-     - 0.417 ns
-     - 1.879 to 2.296 ns
-     - 0.417 ns
+     - 1.881 to 2.316 ns
+     - 0.435 ns
+     - 1.881 to 2.316 ns
+     - 0.435 ns
    * - ``clk``
      - fast
-     - 0.818 to 1.057 ns
-     - 0.239 ns
-     - 0.818 to 1.057 ns
-     - 0.239 ns
+     - 0.819 to 1.065 ns
+     - 0.247 ns
+     - 0.819 to 1.065 ns
+     - 0.247 ns
    * - ``ring_clk``
      - slow
-     - 0.792 to 1.004 ns
+     - 0.794 to 1.006 ns
      - 0.212 ns
-     - 0.792 to 1.004 ns
+     - 0.794 to 1.006 ns
      - 0.212 ns
    * - ``ring_clk``
      - fast
-     - 0.335 to 0.434 ns
+     - 0.338 to 0.437 ns
      - 0.099 ns
-     - 0.335 to 0.434 ns
+     - 0.338 to 0.437 ns
      - 0.099 ns
    * - ``out_*`` port registers
      - slow
-     - 1.969 to 1.981 ns
+     - 1.997 to 2.009 ns
      - 0.012 ns
-     - 1.992 to 2.029 ns
+     - 2.020 to 2.057 ns
      - 0.037 ns
 
 The specification bounds the ``clk`` insertion delay at 2.7 ns and its skew at 0.6 ns over every sink, and the slow
 corner's insertion delay to the ``out_*`` port registers at 2.1 ns (the *Twill-FDE specification*, section
-*Clocks*). Run r25 meets all three in both revisions. The top balances its clock tree to the
+*Clocks*). Run r26 meets all three in both revisions. The top balances its clock tree to the
 ``clk`` and ``ring_clk`` pins against these delays.
 
 .. list-table::
@@ -723,13 +723,13 @@ These are the block's assumptions until the top gives its own. Setup is checked 
 hold with 0.05 ns, with 5% early and late derates on cells and nets, at the slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C) corners.
 
-Run r25 meets each revision's budgets in both modes, with a worst setup slack at the slow corner of +0.183 ns in both
-revisions, and a worst hold slack at the fast corner of +0.091 ns in the base revision and +0.092 ns in the ECO
-revision. No pin is over a slew, capacitance or fanout limit; the tightest SRAM input, ``u_eq_spectrum``'s
-``A_ADDR[7]``, has a slew of 0.5268 ns against its 0.5952 ns at the slow corner.
-In run r25's port register checks (``make port-registers`` and ``make port-registers-eco``) the worst ``sym_*`` slack
-at the 4.0 ns budget is 1.570 ns in both revisions, and the worst ``out_*`` slack is 3.391 ns at the base's 2.9 ns
-and 2.301 ns at the ECO's 3.6 ns.
+Run r26 meets each revision's budgets in both modes, with a worst setup slack at the slow corner of +0.156 ns in the
+base revision and +0.155 ns in the ECO revision, and a worst hold slack at the fast corner of +0.091 ns in the base
+revision and +0.092 ns in the ECO revision. No pin is over a slew, capacitance or fanout limit; the tightest SRAM
+input, ``u_eq_spectrum``'s ``A_DIN[53]``, has a slew of 0.5167 ns against its 0.5952 ns at the slow corner.
+In run r26's port register checks (``make port-registers`` and ``make port-registers-eco``) the worst ``sym_*`` slack
+at the 4.0 ns budget is 1.555 ns in both revisions, and the worst ``out_*`` slack is 3.378 ns at the base's 2.9 ns
+and 2.288 ns at the ECO's 3.6 ns.
 
 
 Power
@@ -761,7 +761,7 @@ at least this densely (the *Twill-FDE specification*, section *Power*).
      - 204
 
 The specification gives the block 3% of the supply per rail, measured from these feed points, and the top's drop up
-to them is the top's own share. Run r25's static analysis, with ideal supplies at the feed points and the workload's
+to them is the top's own share. Run r26's static analysis, with ideal supplies at the feed points and the workload's
 activity, finds the worst drop below, the same in both revisions.
 
 .. list-table::
@@ -769,7 +769,7 @@ activity, finds the worst drop below, the same in both revisions.
    :widths: 20 40 40
 
    * - Rail
-     - Worst static drop, run r25
+     - Worst static drop, run r26
      - Unused of the block's 3%
    * - ``VDD``
      - 2.03 mV, 0.17%
@@ -786,7 +786,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop on one of eight chains, stitched by the flow after placement. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r25's scan flushes (``make scan-flush`` and ``make
+``scan_in[n]`` to ``scan_out[n]``. The lengths are those that run r26's scan flushes (``make scan-flush`` and ``make
 scan-flush-eco``) traced in the final netlist of each revision, through which they shifted a pattern in every chain.
 
 .. list-table::
@@ -834,7 +834,7 @@ A capture cycle holds ``scan_en`` at 0 and ``test_mode`` at 1. It needs no mode 
 time it at any ``clk`` period of 7.27 ns or longer. With ``scan_en`` at 0 every flop takes its functional input, and
 ``test_mode`` does only two things in the RTL: it bypasses the reset synchronizers and forces the clock gates' test
 enables, and neither changes a data path. ``scripts/capture_timing.tcl`` (*Flow runs*, run record capture r15)
-timed run r25's base revision at 7.27 ns in func and in capture at the slow and fast corners, with the clock report's
+timed run r26's base revision at 7.27 ns in func and in capture at the slow and fast corners, with the clock report's
 parasitics. The worst setup and hold slacks of capture equal func's. The only endpoints whose slack moves are the
 reset pins of the 843 registers that ``rst_n`` and ``ring_rst_n`` clear directly in test mode, and the bypass
 multiplexers' inputs, which have no check in either mode. Those reset pins are bounded from the reset ports at 7.27
@@ -917,13 +917,13 @@ Fill and density
 ----------------
 
 The GDS of each revision holds the kit's filler cells ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and
-``sg13g2_fill_8`` (the flow's ``FILL_CELLS``) in every row site that no other cell takes, 129,016 of them in run r25's
+``sg13g2_fill_8`` (the flow's ``FILL_CELLS``) in every row site that no other cell takes, 129,019 of them in run r26's
 base revision. It holds no density fill, no shape on the kit's filler datatype of any layer, because the flow's
 density fill step runs only with ``USE_FILL``, which the flow leaves unset, and so copied the routed database. Both
-were counted in r25's GDS with KLayout. Sign-off's DRC runs the kit's main and extra rules, and the block's sign-off
+were counted in r26's GDS with KLayout. Sign-off's DRC runs the kit's main and extra rules, and the block's sign-off
 does not ask for the kit's density rules, so sign-off has not checked the block's density.
 
-The kit's density deck (its KLayout ``run_drc.py --density_only``) on run r25's base GDS alone measures the block's
+The kit's density deck (its KLayout ``run_drc.py --density_only``) on run r26's base GDS alone measures the block's
 density over the outline and in the deck's 18 windows of 800 by 800 um that cover it.
 
 .. list-table::
@@ -987,9 +987,9 @@ Antennas
 The kit's SRAM abstracts give each pin's gate area but not the macros' own wire, which takes up to 41% of the kit's
 antenna ratio of 200 on an SRAM input. The block therefore has an ``sg13g2_antennanp`` diode beside every SRAM input
 and beside every gate that an SRAM output drives, 2,728 placed before global routing. Where a repair buffer later
-takes such a pin away from its diode, the repair gives the pin a diode of its own, 81 in run r25. The flow's antenna
-repair adds its own diodes where check_antennas finds a violation, and run r25's base revision holds 2,957 diodes in
-all and its ECO revision 2,960.
+takes such a pin away from its diode, the repair gives the pin a diode of its own, 78 in run r26. The flow's antenna
+repair adds its own diodes where check_antennas finds a violation, and run r26's base revision holds 2,954 diodes in
+all and its ECO revision 2,956.
 
 Sign-off's antenna check runs check_antennas on the routed wires and sees the SRAMs only through their abstracts. Two
 of the project's own checks cover the SRAM pins. ``scripts/macro_diode_check.tcl`` (``make macro-diodes`` and ``make
@@ -999,7 +999,7 @@ on each revision's final GDS, SRAM layout included, in a stricter form that coun
 metal that joins it. Since that form approximates the route's joins, a ratio may stand up to 10% over its rule's
 limit, 220 for the metal ratio of 200, and a higher one fails.
 
-Run r25 passes both in both revisions: each of the 2,728 pins has a diode within 60 um, and every antenna marker
+Run r26 passes both in both revisions: each of the 2,728 pins has a diode within 60 um, and every antenna marker
 stands. The ratios are summed up the layers, so one gate marks every layer from the first over the limit upward.
 
 .. list-table::

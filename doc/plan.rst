@@ -1016,11 +1016,11 @@ and 1.409 ns for ``sym_*``.
      - the kit's KLayout antenna deck on the final GDS with the SRAMs drawn, made stricter at run time so that a
        driver or diode counts only from the metal that joins it; a ratio more than 10% over its rule's limit fails,
        and the check must fail on a generated gate under a 500 um Metal2 wire (``tests/cases/antenna_bad.py``)
-     - run r25: pass, 46 markers in the base and 10 in the ECO stand at most 1.9% over the limit
+     - run r26: pass, 46 markers in the base and 10 in the ECO stand at most 1.9% over the limit
    * - ``scripts/macro_diode_check.tcl``
      - an antenna diode within 60 um on the net of every SRAM input and every gate that an SRAM output drives, on the
        final database; the check must fail on the same database with one SRAM address pin's diode removed
-     - run r25: pass, 2,728 pins in each revision
+     - run r26: pass, 2,728 pins in each revision
 
 Test cases are folders in ``tests/cases/``, written by the reference model and read by the bench with ``$readmemh``:
 

@@ -75,9 +75,12 @@ r24    sign-off, ECO     +0.198    0.0        0.092       0         0      n/a  
 r25    repair 4          +0.183    0.0        0.091       0         n/a    n/a       signoff_r25.rst
 r25    sign-off, base    +0.183    0.0        0.091       0         0      n/a       signoff_r25.rst
 r25    sign-off, ECO     +0.183    0.0        0.092       0         0      n/a       signoff_r25.rst
+r26    repair 4          +0.156    0.0        0.091       0         n/a    n/a       signoff_r26.rst
+r26    sign-off, base    +0.156    0.0        0.091       0         0      n/a       signoff_r26.rst
+r26    sign-off, ECO     +0.155    0.0        0.092       0         0      n/a       signoff_r26.rst
 =====  ================  ========  =========  ==========  ========  =====  ========  ========================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r25, for both revisions. It is written
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off, run r26, for both revisions. It is written
 by ``signoff run --record``, which ``make signoff RECORD=1`` passes, and later full runs are held within 2% of it.
 
 A DRC figure marked (r) counts the detailed router's violations, not sign-off's markers.
@@ -123,3 +126,7 @@ removes buffers, after a removal had stopped its first round.
 Run r25 rebuilt both revisions from run r24's routed base with a repair stage that gives SRAM pins their diodes again
 after repair, holds SRAM inputs to 90% of their slew limits and runs until an extraction finds nothing to mend (record
 ``signoff_r25.rst``). Both revisions are signed off, and the strict antenna check and the diode check pass.
+
+Run r26 is the repair stage and the ECO with their new cells made in name order, built in two folders from copies of
+run r24's routed base (record ``signoff_r26.rst``). The two folders' repair and ECO databases are equal in bytes, and
+both revisions are signed off.
